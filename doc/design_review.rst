@@ -1,0 +1,178 @@
+===========================
+Design Review of the Plan
+===========================
+
+The plan was reviewed against the requirements alone before design work
+began, in three passes: ordinary operation, then limits, errors and mode
+changes, then budgets. Concrete cases were worked through it step by step
+(area and pin counts, timing budgets across boundaries and corners, clocks,
+power and the design's own hazards), and only faults that could be shown were
+kept. Each finding is listed below with its failing case, its severity, the
+fix now in the design and the test or run that covers it, followed by the
+lesser doubts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Spikes of a recurrent network return to the tile's west port while the
+       FIFO is closed for the sweep, the routers fill, ``east_ready`` falls
+       and a sweep that waits for egress room never ends.
+     - High
+     - The sweep never waits for the east port. Spikes that meet a full
+       egress queue go to a 512-bit pending vector, the FIFO resumes after the
+       sweep's last write, and the next sweep waits for the barrier.
+     - bench run test=east_stall
+   * - R2
+     - With updates A, X, Y, B to one bank and A and B on one word, B's read
+       is latched on the edge of A's write and A's sum is no longer held at
+       B's add, so A's update is lost.
+     - High
+     - Forwarding from the sum register and two delayed copies (distances 1,
+       2 and 3), youngest first. No read is issued for an update that
+       matches one of the three before it, and the copies hold whole words.
+     - bench run test=forwarding
+   * - R3
+     - The router drops ``east_ready`` in the cycle of a presentation, and a
+       tile that sees ready through a flop overwrites the packet or presents
+       it twice.
+     - High
+     - ``east_ready`` drives the east register's load enable and the egress
+       pop directly (6.8 ns at 76 MHz). ``west_ready`` comes from a flop over
+       a two-entry input buffer.
+     - bench run test=handshake
+   * - R4
+     - A ring reset of one stage in mid-packet leaves a fragment that the
+       next stages complete with bytes of the following packet, and after the
+       reset a data byte is taken as a header.
+     - High
+     - Framing by valid. Short packets are discarded, and a stage leaving
+       reset waits for valid low.
+     - bench run test=ring_reset
+   * - R5
+     - Shifting a chain moves a 0 into the core reset synchronizer, which
+       resets the core domain and clears the chains in mid-shift.
+     - High
+     - The reset synchronizer flops stay out of the chains.
+     - scan shift simulation (to come)
+   * - R6
+     - Both compartments of a pair spike, and with one spike per packet the
+       second leaves 10 cycles after the read.
+     - Medium
+     - One packet carries a pair, with a two-bit spike mask.
+     - bench run test=all_spike
+   * - R7
+     - The sweep latches the read and the clear of one word on one edge,
+       which the macro leaves undefined.
+     - Medium
+     - Each bank clears in the cycle after its read. The SRAM wrapper asserts
+       against a read and a write of one address on one edge.
+     - wrapper assertion, live in all bench runs
+   * - R8
+     - A read for tile 2 is followed by a write for tile 6, and the response
+       of tile 2 must enter the ring while the write passes its stage, so one
+       packet is lost.
+     - Medium
+     - Every command gets a response, and the ring carries one command at a
+       time.
+     - bench run test=ring
+   * - R9
+     - Compartments 0 to 99 spike, and with one spike per packet and a credit
+       rule the sweep slows to the egress rate and takes about 314 cycles.
+     - Medium
+     - Pair packets and the pending vector make the sweep independent of the
+       number of spikes.
+     - bench run test=workload (``sweep_cycles``), bench run test=all_spike
+   * - R10
+     - In scan shift mode all ports had 40% of 40 ns (16 ns), easier than
+       the specification's 45% (18 ns) for mesh ports and 20 ns for ring
+       ports.
+     - Medium
+     - The constraints keep 45% and 20 ns in both modes.
+     - sign-off constraint check, functional and shift modes
+   * - R11
+     - Trial synthesis picks a queue depth of 8, at which the sustained rate
+       falls to about 2.2 updates per cycle, under the limit of 2.5.
+     - Medium
+     - The depth is set between the lowest depth measured at 2.5 or more and
+       32.
+     - bench run test=workload at the chosen depth and the next lower one
+   * - R12
+     - Some port 1 address pins and the 1 kbyte macro's ``clk0`` lie on the
+       bottom face, facing pairs leave the 72-pin faces at the column ends
+       without a channel, and ``dout0`` (27.6 fF) has no capture distance.
+     - Medium
+     - Pin faces are taken from the LEF, each face with pins has a 60 um
+       channel, and capture flops sit within 100 um of ``dout0`` and
+       ``dout1``.
+     - floorplan check script, sign-off electrical check
+   * - R13
+     - An early SRAM clock helps the half-cycle reads, which have about 5 ns
+       of slack, and takes time from the accumulator loop and the scatter
+       advance, which set the clock.
+     - Medium
+     - SRAM clock pins are balanced to the flops, the loop uses a prefix
+       adder, and the two loops are named as the limiting paths.
+     - sign-off timing, slow corner, at 13.157 ns and 12.658 ns
+   * - R14
+     - The core was sized from synthesized cells and macros, while the
+       sign-off figure also counts taps and scan flops, so the placed
+       utilization came out near 46.7%.
+     - Medium
+     - Utilization is measured as the sign-off check measures it, after the
+       scan swap and taps and before repair, for a core of about 6.1 mm2.
+     - floorplan check script
+   * - L1
+     - Two entries of one word meet on one compartment and slot while the
+       partial sum saturates.
+     - Low
+     - None. The order is free, because it shows only at saturation with
+       weights of both signs.
+     - bench run test=forwarding
+   * - L2
+     - A dense run passes compartment 511.
+     - Low
+     - The compartment is (first + e) mod 512 and continues at 0.
+     - bench run test=lists
+   * - L3
+     - After a core reset the accumulators still hold partial sums of the
+       step that was cut.
+     - Low
+     - The master writes CONTROL.clear, or all accumulator words, before it
+       sets run.
+     - bench run test=core_reset
+   * - L4
+     - The core reset is asserted while a packet is presented on the east
+       port.
+     - Low
+     - ``east_valid`` and ``east_data`` are cleared at once and the packet is
+       lost.
+     - bench run test=core_reset
+   * - L5
+     - A spike from another tile reaches the tile after the barrier that
+       should have followed it.
+     - Low
+     - None in the tile. It counts each spike before a barrier in the current
+       step and sends its spikes ahead of its barrier, and merging the
+       barriers is the mesh's task.
+     - bench run test=east_stall, bench run test=random +seed=2
+   * - L6
+     - A 10% derate on the typical-only SRAM view may be optimistic at the
+       slow corner.
+     - Low
+     - The SRAM figures are marked as estimates, and the half-cycle reads
+       keep about 5 ns for the wire, which covers a larger derate.
+     - sign-off timing, slow corner
+   * - L7
+     - The 3% IR-drop limit must cover both the chip grid and the tile grid,
+       whose drops add.
+     - Low
+     - The tile takes 2% and the chip grid 1%, as the project's assumption,
+       measured from the points where the chip grid joins the tile.
+     - sign-off IR-drop check
