@@ -1,0 +1,119 @@
+# ------------------------------------------------------------------
+# pnr.mk  Layout stages with laypnr, checks and picture
+# ------------------------------------------------------------------
+
+# The content stamps and the SRAM run-time views come from tools.mk
+ifeq ($(origin write_stamp),undefined)
+include tools/tools.mk
+endif
+
+# ==================================================================
+# Settings
+# ==================================================================
+
+PNR_DIR        ?= build/pnr
+PNR_NETLIST    ?= $(SYNTH_DIR)/neuro_tile.v
+PNR_SDC        ?= $(SYNTH_DIR)/neuro_tile.sdc
+PNR_SRAM_VIEWS ?= $(VIEWS_DIR)
+PNR_THREADS    := 4
+PNR_IMAGE      ?= $(PNR_DIR)/images/4_scan.png
+
+PNR_VIEWS      := $(foreach macro,$(SRAM_MACROS),$(PNR_SRAM_VIEWS)/$(macro).lef $(PNR_SRAM_VIEWS)/$(macro).lib)
+PNR_COMMON     := flow/config.tcl flow/setup.tcl $(PNR_SDC) $(PNR_VIEWS)
+
+export PNR_DIR PNR_NETLIST PNR_SDC PNR_SRAM_VIEWS
+
+.PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-scan pnr-image pnr-early \
+        check-floorplan check-floorplan-fails
+
+pnr: pnr-scan check-floorplan
+
+pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
+pnr-pdn:       $(PNR_DIR)/2_pdn.odb
+pnr-place:     $(PNR_DIR)/3_place.odb
+pnr-scan:      $(PNR_DIR)/4_scan.odb
+
+# ==================================================================
+# Stages
+# ==================================================================
+
+# $(call pnr_stage,script,stage): run one stage script. Besides its
+# own checks, a stage fails where laypnr warns that a constraint
+# matched no object or did nothing.
+define pnr_stage
+	@mkdir -p $(PNR_DIR)/logs
+	laypnr -no_init -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
+	    || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(PNR_DIR)/logs/$(2).log \
+	    || { echo "$(2): a constraint matches nothing"; exit 1; }
+endef
+
+PNR_SETTINGS = $(PNR_THREADS) $(shell laypnr --version)
+
+PNR_FLOORPLAN_INPUTS := $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(PNR_NETLIST)
+PNR_PDN_INPUTS       := $(PNR_COMMON) flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
+PNR_PLACE_INPUTS     := $(PNR_COMMON) flow/place.tcl $(PNR_DIR)/2_pdn.odb
+PNR_SCAN_INPUTS      := $(PNR_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/3_place.odb
+
+$(PNR_DIR)/stamps/1_floorplan: $(PNR_FLOORPLAN_INPUTS) FORCE
+	$(call write_stamp,$(PNR_FLOORPLAN_INPUTS),$(PNR_SETTINGS))
+
+$(PNR_DIR)/stamps/2_pdn: $(PNR_PDN_INPUTS) FORCE
+	$(call write_stamp,$(PNR_PDN_INPUTS),$(PNR_SETTINGS))
+
+$(PNR_DIR)/stamps/3_place: $(PNR_PLACE_INPUTS) FORCE
+	$(call write_stamp,$(PNR_PLACE_INPUTS),$(PNR_SETTINGS))
+
+$(PNR_DIR)/stamps/4_scan: $(PNR_SCAN_INPUTS) FORCE
+	$(call write_stamp,$(PNR_SCAN_INPUTS),$(PNR_SETTINGS))
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/1_floorplan
+	$(call pnr_stage,floorplan,1_floorplan)
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/stamps/2_pdn
+	$(call pnr_stage,pdn,2_pdn)
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/stamps/3_place
+	$(call pnr_stage,place,3_place)
+
+$(PNR_DIR)/4_scan.odb: $(PNR_DIR)/stamps/4_scan
+	$(call pnr_stage,scan_stitch,4_scan)
+
+# ==================================================================
+# Checks
+# ==================================================================
+
+# The project's floorplan and scan check, on the floorplan and on the
+# placed design, in OpenROAD from the DEF copies
+check-floorplan: $(PNR_DIR)/4_scan.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(PNR_DIR)/1_floorplan.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_floorplan.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(PNR_DIR)/logs/check_floorplan.log; exit 1; }
+	CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/4_scan.def \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_placed.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(PNR_DIR)/logs/check_placed.log; exit 1; }
+	@tail -n 1 $(PNR_DIR)/logs/check_floorplan.log $(PNR_DIR)/logs/check_placed.log
+
+# The same check on the placed design with west_valid moved to the
+# south edge must fail
+check-floorplan-fails: $(PNR_DIR)/4_scan.odb
+	@if CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/4_scan.def CHECK_MOVE_PIN=west_valid \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_moved_pin.log 2>&1; \
+	then echo "check_floorplan.tcl passed a moved pin"; exit 1; \
+	else grep -E '^FAIL' $(PNR_DIR)/logs/check_moved_pin.log; fi
+
+# Constraints and taps of the placed design, before routing
+pnr-early: $(PNR_DIR)/4_scan.odb
+	signoff run signoff/neuro_tile.toml --early $(PNR_DIR)/4_scan.def --out $(PNR_DIR)/early
+
+# ==================================================================
+# Picture
+# ==================================================================
+
+$(PNR_IMAGE): $(PNR_DIR)/4_scan.odb flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/4_scan.def IMAGE_FILE=$@ \
+	    openroad -no_init -exit flow/image.tcl > $(PNR_DIR)/logs/image.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/image.log; exit 1; }
+
+pnr-image: $(PNR_IMAGE)
