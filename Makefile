@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# Makefile  Build, check and sign off the core tile
+# ------------------------------------------------------------------
+
+include tools/tools.mk
+include tools/pnr.mk
+
+SIGNOFF_CONFIG := signoff/neuro_tile.toml
+CI_DIR         := build/ci
+
+.PHONY: all test function placed-equiv ci
+
+all: pnr
+
+# ==================================================================
+# Function: lock, design, testbench and mutants
+# ==================================================================
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+# ==================================================================
+# Placed netlist against the RTL
+# ==================================================================
+
+placed-equiv: $(PNR_DIR)/4_scan.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/4_scan.v
+
+# ==================================================================
+# Continuous integration
+# ==================================================================
+
+# Function first, then the flow through global placement and scan
+# stitching, its equivalence with the RTL, the early sign-off of the
+# placed layout and the floorplan and scan check.
+ci: function pnr check-floorplan-fails placed-equiv pnr-early
+
+test: ci

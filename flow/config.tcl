@@ -1,0 +1,204 @@
+# ------------------------------------------------------------------
+# config.tcl  Layout settings of the core tile by stage
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Design and inputs
+# ==================================================================
+
+set design_top   neuro_tile
+set pnr_dir      build/pnr
+set netlist_file build/synth/neuro_tile.v
+set sdc_file     build/synth/neuro_tile.sdc
+set sram_views   build/synth/views
+
+# The make rules may point a run at other inputs
+foreach {variable name} {pnr_dir PNR_DIR netlist_file PNR_NETLIST sdc_file PNR_SDC sram_views PNR_SRAM_VIEWS} {
+    if {[info exists ::env($name)]} {
+        set $variable $::env($name)
+    }
+}
+
+set thread_count 4
+
+# ==================================================================
+# Kit
+# ==================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_dir     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+set tech_lef     $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef     $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+
+# The SRAM views are the run-time copies that synthesis also reads:
+# Liberty without the 0.04 ns pin limit, LEF with input gate areas.
+set liberty_files [dict create \
+    slow [list $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib] \
+    fast [list $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]]
+foreach sram $sram_masters {
+    dict lappend liberty_files slow $sram_views/$sram.lib
+    dict lappend liberty_files fast $sram_views/$sram.lib
+}
+
+set site_name    unithd
+set tap_master   sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+
+set dont_use {
+    sky130_fd_sc_hd__probe_p_8
+    sky130_fd_sc_hd__probec_p_8
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__macro_sparecell
+}
+
+# ==================================================================
+# Timing
+# ==================================================================
+
+# The layout is repaired at the 79 MHz period, so the ECO revision
+# starts from placed logic that already aims at it. Reports cover
+# both periods.
+set repair_period  12.658
+set report_periods {13.157 12.658}
+set tile_mode      func
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+set target_utilization    0.45
+set utilization_tolerance 0.005
+set aspect_ratio          1.4
+set core_margin           10.88
+
+# Placeable channel beside every macro face that carries pins, and
+# the keep-out ring that the rows lose around each macro
+set channel_min 60.0
+set macro_halo  6.0
+set flush_limit 14.0
+
+# SRAM top edges sit this far above a multiple of the pitch, where
+# columns of these macros were seen to route.
+set sram_row_pitch  6.9
+set sram_top_offset 0.8
+
+# Macro columns from west to east. Macros are listed from north to
+# south with their orientation. MX turns port 1 (dout1) to the south
+# face, R0 keeps it on the north face, so the pairs below face each
+# other across the shared read channels.
+set macro_columns {
+    west {
+        align  east
+        macros {axon_map_ram MX synapse_ram0 MX synapse_ram1 R0}
+        weight {0 1 1 2}
+    }
+    centre {
+        align  centre
+        macros {accum_ram0 MX accum_ram1 R0 accum_ram2 MX accum_ram3 R0}
+        weight {0 1 1 1 0}
+    }
+    east {
+        align  west
+        macros {state_ram0 MX state_ram1 R0}
+        weight {1 2 1}
+    }
+}
+
+# Share of the spare width for each vertical channel, west to east:
+# ingress and lookup, lanes and scatter, update pipelines and
+# profile table, egress
+set channel_weight {17 40 29 14}
+
+# ==================================================================
+# Pins
+# ==================================================================
+
+set pin_pitch_tracks 8
+set mesh_pin_layer   met3
+set north_pin_layer  met2
+set pin_depth        1.0
+
+# North edge groups and the fraction of the width at their centre.
+# Scan pairs run west to east in chain order, so that the chains can
+# be cut into slices of the same order.
+set north_pin_groups {
+    {scan_in[0] scan_out[0]}                                       0.071
+    {scan_in[1] scan_out[1]}                                       0.214
+    {ring_in_data* ring_in_valid}                                  0.290
+    {scan_in[2] scan_out[2]}                                       0.357
+    {scan_in[7] ring_rst_n ring_clk clk rst_n scan_en scan_out[7]} 0.460
+    {scan_in[3] scan_out[3]}                                       0.540
+    {scan_in[4] scan_out[4]}                                       0.643
+    {ring_out_data* ring_out_valid}                                0.710
+    {scan_in[5] scan_out[5]}                                       0.786
+    {scan_in[6] scan_out[6]}                                       0.929
+}
+
+# ==================================================================
+# Scan
+# ==================================================================
+
+# Chains per clock, numbered in this order from scan_in[0]
+set scan_chains {clk 7 ring_clk 1}
+
+# Reset synchronizer flops stay plain and out of every chain
+set scan_keep_plain {u_core_reset* u_ring_reset*}
+
+# ==================================================================
+# Power grid
+# ==================================================================
+
+set power_net  VPWR
+set ground_net VGND
+
+set rail_width  0.48
+set met4_width  1.60
+set met4_pitch  27.60
+set met5_width  1.60
+set met5_pitch  27.20
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+# The rows hold about a tenth of their area in cells, so a low target
+# density costs little wire. At 0.55 the placer packed the mouth of
+# the write channel between accum_ram1 and accum_ram2 and global
+# routing overflowed there. A density of 0.30 and soft blockages 30 um
+# deep at the mouths of the channels between stacked macros cut the
+# overflow by three quarters.
+set place_density  0.30
+set mouth_blockage 30.0
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+set signal_layers met1-met5
+set clock_layers  met3-met5
+
+# Share of each layer held back from global routing; the placement
+# stage uses it for its congestion estimate too
+set layer_adjustments {
+    met1 0.45
+    met2 0.35
+    met3 0.10
+    met4 0.10
+    met5 0.10
+}
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+# Registers whose data inputs end the paths reported on their own:
+# the accumulator loop closes on the bank sum registers, and the
+# scatter accept and advance logic ends in the queues, the lanes and
+# the fetch.
+set path_reports {
+    accumulator_loop {u_integrate.u_bank*.sum\[*}
+    scatter_queues   {u_integrate.u_scatter.*}
+    unpack_lanes     {u_integrate.g_lane*}
+    synapse_fetch    {u_integrate.u_fetch.*}
+}
