@@ -1,0 +1,41 @@
+// ------------------------------------------------------------------
+// nt_sram_512x32.v  512x32 dual-port SRAM macro wrapper
+// ------------------------------------------------------------------
+
+module nt_sram_512x32 (
+  input  wire        clk,
+
+  input  wire        port0_enable,
+  input  wire        port0_write,
+  input  wire [3:0]  port0_mask,
+  input  wire [8:0]  port0_addr,
+  input  wire [31:0] port0_wdata,
+  output wire [31:0] port0_rdata,
+
+  input  wire        port1_enable,
+  input  wire [8:0]  port1_addr,
+  output wire [31:0] port1_rdata
+);
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (!port0_enable),
+    .web0   (!port0_write),
+    .wmask0 (port0_mask),
+    .addr0  (port0_addr),
+    .din0   (port0_wdata),
+    .dout0  (port0_rdata),
+    .clk1   (clk),
+    .csb1   (!port1_enable),
+    .addr1  (port1_addr),
+    .dout1  (port1_rdata)
+  );
+
+  // Write and read of one word
+  // The macro gives undefined read data when port 0 writes the word that
+  // port 1 reads on the same edge, so the callers must keep them apart.
+  always @(posedge clk) begin
+    same_word_access: assert (!(port0_enable && port0_write && port1_enable && port0_addr == port1_addr));
+  end
+
+endmodule
