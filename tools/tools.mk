@@ -109,6 +109,10 @@ $(SYNTH_DIR)/neuro_tile.v: $(SYNTH_DIR)/inputs.stamp
 	  echo "if {![info exists ::CLK_PERIOD] && ![info exists ::env(CLK_PERIOD)]} { set ::CLK_PERIOD $(SYNTH_PERIOD) }"; \
 	  cat $(SYNTH_SDC); } > $(SYNTH_DIR)/neuro_tile.sdc
 
+# The constraints copy is written with the netlist
+$(SYNTH_DIR)/neuro_tile.sdc: $(SYNTH_DIR)/neuro_tile.v
+	@test -f $@
+
 # Cell counts by unit, from a second build that keeps the units apart.
 # Its netlist is for counting only.
 synth-units: $(UNITS_DIR)/cells.rpt
