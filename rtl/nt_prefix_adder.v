@@ -73,8 +73,8 @@ module nt_prefix_adder #(
     end
   endfunction
 
-  // Group propagates at a level that one of those generates reads. A
-  // group that starts at bit 0 never needs one.
+  // Group propagates at a level that a needed node reads. A group that
+  // starts at bit 0 never needs one.
   function [WIDTH-1:0] propagate_needed;
     input integer level;
     integer step;
@@ -110,9 +110,9 @@ module nt_prefix_adder #(
   // into a ripple chain wherever its own estimate shows time to spare,
   // which leaves the stage no margin after layout.
   //
-  // Positions that no needed carry reads get no node at a level and
-  // pass the lower level on. The carry out of the top bit and the sums
-  // below LOW are never read.
+  // A position that joins nothing at a level, or whose node no needed
+  // carry reads, passes the lower level on. The carry out of the top bit
+  // and the sums below LOW are never read.
   // verilator lint_off UNUSEDSIGNAL
   wire [WIDTH-1:0] half_sum = augend ^ addend;
   wire [WIDTH-1:0] group_generate  [0:LEVELS];

@@ -228,8 +228,9 @@ module nt_update_pipe (
   );
 
   // The unclamped sum is compared, which gives the clamped result for any
-  // threshold up to 8191. A threshold above 8191 never fires. The sign of
-  // sum - threshold fits in 16 bits, and only that bit is built.
+  // threshold up to 8191. A threshold above 8191 never fires. The
+  // difference sum - threshold fits in 16 bits, and only its sign bit is
+  // built.
   wire [15:0] threshold_row = ~{3'b000, threshold_s5[12:0]};
   wire [15:0] margin_sum    = voltage_partial_s5 ^ current_wide ^ threshold_row;
   wire [14:0] margin_carry  = (voltage_partial_s5[14:0] & current_wide[14:0])
