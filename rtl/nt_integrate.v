@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module nt_integrate #(
-  parameter SCATTER_QUEUE_DEPTH = 32
+  parameter SCATTER_QUEUE_DEPTH = 24
 ) (
   input  wire        clk,
   input  wire        rst_n,
