@@ -1,0 +1,68 @@
+===========
+Run Records
+===========
+
+Every run that decided something about the tile is listed in the table
+below, in the order it was made. Timing is the worst setup slack at the
+slow corner (ss, 1.60 V, 100 C) at 13.157 ns unless the column says
+otherwise. Synthesis slack comes from the timing report with ideal clocks
+and wire load by fan-out, before any repair, and is pessimistic against
+placement. Placement slack is taken after placement repair with ideal
+clocks. Hold, overflow and DRC are given only where the stage produced
+them. Each run names the commit of its sources; a run made on files not
+yet committed names the commit that first held them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 12 9 9 7 10 6 14 17
+
+   * - Run
+     - Sources
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow (tracks)
+     - DRC
+     - Size
+     - Record
+   * - 1
+     - RTL before ``71ad1cc``
+     - synthesis
+     - -1.42
+     - -15.6
+     - n/a
+     - n/a
+     - n/a
+     - 24,315 cells, depth 16
+     - Record 1
+   * - 2
+     - RTL before ``71ad1cc``
+     - placement
+     - +1.46
+     - 0
+     - not run
+     - 3,160 (estimate)
+     - n/a
+     - 45.0% start
+     - Record 2
+   * - 3
+     - ``71ad1cc``
+     - synthesis
+     - -0.31
+     - -3.18
+     - n/a
+     - n/a
+     - n/a
+     - 25,629 cells, depth 32
+     - Record 3
+   * - 4
+     - ``71ad1cc``
+     - bench, workload
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - depths 8 to 32
+     - Record 4
