@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/neuro_tile.toml
 CI_DIR         := build/ci
@@ -32,7 +33,9 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 
 # Function first, then the flow through global placement and scan
 # stitching, its equivalence with the RTL, the early sign-off of the
-# placed layout and the floorplan and scan check.
-ci: function pnr check-floorplan-fails placed-equiv pnr-early
+# placed layout, the floorplan and scan check, the shift simulation of
+# every chain and the four-state reset simulation of the RTL.
+ci: function pnr check-floorplan-fails placed-equiv pnr-early \
+    scan-shift scan-shift-fails reset-x-rtl reset-x-fails
 
 test: ci
