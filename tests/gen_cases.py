@@ -778,8 +778,12 @@ def gen_errors():
     script.read(CONTROL, ERRORS_REG)
     script.write(CONTROL, ERRORS_REG, 0xFFFFFFFF)
     script.read(CONTROL, ERRORS_REG)
+    # Illegal packets stop in the input buffer and never reach the FIFO. The
+    # tile must still read as busy while a steady stream of them arrives.
     for _ in range(300):
         script.illegal()
+    for _ in range(3):
+        script.raw_read(CONTROL, STATUS_REG, OK, 0)
     script.west_sync()
     script.wait(20)
     script.read(CONTROL, ERRORS_REG)
@@ -813,6 +817,28 @@ def gen_errors():
     script.sync()
     script.idle()
     read_states(script, range(0, 512, 9))
+
+    # clear requested during a sweep, then run set while it is pending
+    script.start()
+    for _ in range(20):
+        script.spike(rng.randrange(16))
+    script.sync()
+    script.idle()
+    script.barrier()
+    script.west_sync()
+    script.write(CONTROL, CONTROL_REG, 2)
+    script.raw_read(CONTROL, STATUS_REG, OK, 6)
+    script.raw_read(AXON_MAP, 0, BUSY)
+    script.write(CONTROL, CONTROL_REG, 1)
+    script.raw_read(CONTROL, CONTROL_REG, OK, 3)
+    for _ in range(10):
+        script.spike(rng.randrange(16))
+    script.barrier()
+    script.sync()
+    script.read(CONTROL, CONTROL_REG)
+    script.stop()
+    script.idle()
+    read_states(script, range(1, 512, 51))
 
     # BUSY during a clear
     script.write(CONTROL, CONTROL_REG, 2)
