@@ -60,7 +60,7 @@ lesser doubts.
        resets the core domain and clears the chains in mid-shift.
      - High
      - The reset synchronizer flops stay out of the chains.
-     - scan shift simulation (to come)
+     - scan shift simulation (``make scan-shift``)
    * - R6
      - Both compartments of a pair spike, and with one spike per packet the
        second leaves 10 cycles after the read.
@@ -102,7 +102,7 @@ lesser doubts.
      - Medium
      - The depth is set between the lowest depth measured at 2.5 or more and
        32.
-     - bench run test=workload at the chosen depth and the next lower one
+     - Record 4, bench run test=workload at depths 8 to 32
    * - R12
      - Some port 1 address pins and the 1 kbyte macro's ``clk0`` lie on the
        bottom face, facing pairs leave the 72-pin faces at the column ends
@@ -111,7 +111,7 @@ lesser doubts.
      - Pin faces are taken from the LEF, each face with pins has a 60 um
        channel, and capture flops sit within 100 um of ``dout0`` and
        ``dout1``.
-     - floorplan check script, sign-off electrical check
+     - floorplan check (``make check-floorplan``), sign-off electrical check
    * - R13
      - An early SRAM clock helps the half-cycle reads, which have about 5 ns
        of slack, and takes time from the accumulator loop and the scatter
@@ -127,7 +127,7 @@ lesser doubts.
      - Medium
      - Utilization is measured as the sign-off check measures it, after the
        scan swap and taps and before repair, for a core of about 6.1 mm2.
-     - floorplan check script
+     - floorplan check (``make check-floorplan``), Record 2
    * - L1
      - Two entries of one word meet on one compartment and slot while the
        partial sum saturates.

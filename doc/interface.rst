@@ -36,8 +36,9 @@ Port                Dir  Width  Clock         Description
                                 ``ring_clk``
 ==================  ===  =====  ============  ===================================
 
-The parameter ``SCATTER_QUEUE_DEPTH`` (16 by default) sets the places of each
-bank queue. It changes throughput only, not the behaviour at the ports.
+The parameter ``SCATTER_QUEUE_DEPTH`` sets the places of each bank queue
+(Specification, section 7.2). It changes throughput only, not the behaviour
+at the ports.
 
 In this document "edge N" is a rising edge of ``clk``. A transfer on a
 valid and ready port happens at an edge where both are high. A flop set at
@@ -80,10 +81,11 @@ Type     Name              Layout
 ``west_ready`` comes from a flop and does not depend on ``west_valid`` or
 ``west_data`` in the same cycle. It is high when run is set and the two-entry
 input buffer will have a free entry in the next cycle, as computed from
-registered state. It is low in core reset, while run is clear and while a
-clear runs. A packet is taken at each edge at which ``west_valid`` and
-``west_ready`` are both high, and each legal packet taken is handled. The
-tile does not require ``west_valid`` to stay high until a transfer.
+registered state. It is low in core reset, while run is clear and while
+CONTROL.clear reads 1. A packet is taken at each edge at which
+``west_valid`` and ``west_ready`` are both high, and each legal packet taken
+is handled. The tile does not require ``west_valid`` to stay high until a
+transfer.
 
 Axon spikes and barriers are handled in the order of arrival. Packets that
 arrive during a sweep wait in the input buffer and the FIFO until the step
@@ -230,8 +232,10 @@ from the write until the clear is done. A clear also sets the profile index of
 all compartments to 0.
 
 STATUS.idle is 1 when the input buffer, the FIFO and all pipelines are empty
-and no sweep or clear is active. Any write to ERRORS clears it, whatever the
-data. A write to STATUS is ignored and gets status OK.
+and no sweep or clear is active. The egress queue and the pending vector do
+not count, so spike packets and the barrier of the last sweep can still wait
+on the east port while STATUS.idle reads 1. Any write to ERRORS clears it,
+whatever the data. A write to STATUS is ignored and gets status OK.
 
 5.3 Access rules
 ----------------
@@ -244,7 +248,10 @@ Command                                            Outcome
 Targets 0 to 9, run clear and STATUS.idle 1        Served
 Targets 0 to 9, otherwise                          BUSY
 Target 10, except the cases below                  Served
-TIME_STEP write while run is set                   BUSY
+TIME_STEP write while run is set and no clear is   BUSY
+pending or running
+TIME_STEP write while run is set and a clear is    Served
+pending or running
 TIME_STEP write with run clear during a sweep      Served, and the sweep's end
                                                    adds 1 to the written value
                                                    unless the write falls on
@@ -287,11 +294,16 @@ While the core is in reset the ring keeps forwarding, and a command consumed
 in that time gets status RESET. A command that is under way when the reset is
 asserted also gets RESET, unless the core had already answered it. Its access
 has then either been done completely or not at all, so a master that needs to
-know reads the word back. The core
-reports its state to the ring through a flag and a two-flop synchronizer. A
-command consumed within 8 ring cycles after ``rst_n`` rises therefore gets
-RESET or is served, and one consumed later is served. After the reset the
-core waits to see the ring's request low before it takes a new one, so a
+know reads the word back.
+
+The core reports its state to the ring through a flag and a two-flop
+synchronizer. The core raises the flag at the third rising edge of ``clk``
+after ``rst_n`` rises, or later while the ring's request is still high, and
+the ring stage sees it two rising edges of ``ring_clk`` later. A command
+whose last byte arrives before then gets RESET, and a later one is served.
+At the clock periods of the Specification, section 2, a command whose last
+byte arrives three ring cycles or more after ``rst_n`` rises is served.
+Because the core waits to see the request low before it takes a new one, a
 request raised before the reset is not executed late.
 
 The accumulators may hold partial sums of the step that was cut, a clear cut
@@ -347,7 +359,8 @@ given below.
    * - CONTROL write with run and clear together
      - Run set, clear ignored, status OK.
    * - TIME_STEP write with run set
-     - BUSY, TIME_STEP unchanged.
+     - BUSY and TIME_STEP unchanged, unless a clear is pending or running.
+       The datapath is stopped then, and the write is served.
    * - TIME_STEP write with run clear while a sweep ends
      - The write is served. The step advance at the end of the sweep adds 1
        to the written value, and a write on the edge of the advance wins.
@@ -374,5 +387,7 @@ given below.
    * - Response ready while a packet is forwarded
      - The response waits until the forwarded packet has ended.
    * - Command for the tile while another is outstanding
-     - Discarded with no response, as a protocol violation. Packets for other
-       stages are forwarded as usual.
+     - Discarded with no response, as a protocol violation, from the last
+       byte of the first command until the last byte of its response has
+       been sent. A packet with a bad opcode is discarded in the same way.
+       Packets for other stages are forwarded as usual.

@@ -14,7 +14,7 @@ into per-compartment accumulators. A barrier packet ends each time step, after
 which the tile updates all compartments and sends the spikes of the step on
 the east port, followed by a barrier. A daisy-chained 8-bit
 configuration ring on a separate clock loads and reads back all memories and
-register.
+registers.
 
 The compartment model, the synaptic delays, the compressed sparse and dense
 synapse lists and the barrier-synchronized time steps follow the approach of
@@ -23,33 +23,39 @@ Computing Lab, Intel Labs), slide 4 (mesh operation) and slide 5 (core
 architecture). On-chip learning and asynchronous logic are left out.
 
 The main figures of the tile are listed below. The ports, packets and
-registers are given in the Neurosynaptic Core Tile Interface.
+registers are given in the Neurosynaptic Core Tile Interface, and the pins,
+supplies, port budgets and hand-off views in the Neurosynaptic Core Tile
+Integration Notes.
 
-==============  ========================================================
+==============  ============================================================
 Item            Value
-==============  ========================================================
+==============  ============================================================
 Compartments    512, in 256 pairs (2k, 2k+1)
 Axons           256
 Synapse memory  512 words of 64 bits (2,048 sparse or 4,096 dense entries)
 Delay slots     8 per compartment, 16-bit saturating sums
 Profiles        16
 Peak rate       4 synaptic updates per cycle
-Sustained rate  at least 2.5 updates per cycle on uniform random fanout
-Sweep           269 cycles to the barrier on the east port (limit 279)
+Sustained rate  At least 2.5 updates per cycle on uniform random fanout
+                (3.72 measured at depth 24, Record 4)
+Sweep           At most 279 cycles from the barrier's west handshake to its
+                east handshake (270 measured, Record 4)
 Spike latency   9 edges from accumulator read to ``east_valid``
 Core clock      76 MHz base, 79 MHz after ECO, at ss, 1.60 V, 100 C
 Ring clock      20 MHz, asynchronous to the core clock
-Size            about 35,000 cells and 9 SRAM macros, core 2.92 x 2.09 mm
-==============  ========================================================
+Size            23,801 cells after synthesis and 34,828 after placement at
+                depth 24 (Record 4), 9 SRAM macros, core 2.876 x 2.051 mm
+                (Record 2)
+==============  ============================================================
 
 Two revisions are delivered. The 76 MHz revision goes to the first tapeout.
 The 79 MHz revision is made from its routed database by a timing ECO alone
 (section 12) and goes to the next stepping, once the mesh router is approved
 at that rate.
 
-The specification precedes the RTL, so no figure here has been measured.
-Cell counts, path delays and SRAM timing are estimates until the first
-synthesis and layout, and the run records replace them as they come.
+Measured figures come from the run records and name the record that measured
+them (Record N). The SRAM macros have a typical timing view only, so the
+figures that rest on SRAM timing are estimates and are marked as such.
 
 2. Clocks, resets and modes
 ===========================
@@ -91,23 +97,24 @@ held open by its test enable and the eight scan chains shift (section 10).
 ---------
 
 The data flow runs from west to east. The units are listed below in the
-order of the flow, with the cell counts planned before synthesis.
+order of the flow.
 
-======================  =========================================  ===============  ======
-Unit                    Function                                   Memories         Cells
-======================  =========================================  ===============  ======
-Ingress                 Input buffer (2), FIFO (4), packet decode                   1,000
-Axon lookup             List descriptor of each axon spike         axon_map_ram     800
-Synapse fetch           Walks the list, one 64-bit word per cycle  synapse_ram0, 1  1,200
-Unpack lanes (4)        Decode entries, scale weights, form slot                    3,500
-Scatter                 4x4 crossbar, bank queues, round-robin                      10,000
-Accumulator banks (4)   One read-modify-write per cycle each       accum_ram0 to 3  4,800
-Compartment update (2)  Decay, integrate, threshold, state write   state_ram0, 1    7,000
-Profile table           16 profiles in flops, two read ports                        3,000
-Egress                  Pair packets, queue, pending vector                         2,700
-Configuration ring      Ring stage, decode, handshake to the core                   2,000
-Control                 Run bit, phases, time steps                                 500
-======================  =========================================  ===============  ======
+======================  =========================================  ===============
+Unit                    Function                                   Memories
+======================  =========================================  ===============
+Ingress                 Input buffer (2), FIFO (4), packet decode
+Axon lookup             List descriptor of each axon spike         axon_map_ram
+Synapse fetch           Walks the list, one 64-bit word per cycle  synapse_ram0, 1
+Unpack lanes (4)        Decode entries, scale weights, form slot
+Scatter                 Bank queues with column crossbars,
+                        round-robin grant
+Accumulator banks (4)   One read-modify-write per cycle each       accum_ram0 to 3
+Compartment update (2)  Decay, integrate, threshold, state write   state_ram0, 1
+Profile table           16 profiles in flops, two read ports
+Egress                  Pair packets, queue, pending vector
+Configuration ring      Ring stage, decode, handshake to the core
+Control                 Run bit, phases, time steps
+======================  =========================================  ===============
 
 In the RTL, ``nt_integrate`` holds the units from the ingress to the
 accumulator banks, ``nt_sweep`` holds the control, the update pipelines, the
@@ -116,31 +123,50 @@ handshake and ``nt_ring_stage`` the ring domain. SRAMs, clock gates and
 synchronizers sit behind the wrappers ``nt_sram_256x32``, ``nt_sram_512x32``,
 ``nt_clock_gate``, ``nt_sync2`` and ``nt_reset_sync``.
 
+The cell counts measured so far are given below. The split between the top
+units comes from the first synthesis, before the scatter queues were rebuilt
+(Record 3), and a split of the present RTL is not yet recorded.
+
+=========================================  ==========  ========
+Figure                                     Cells       Record
+=========================================  ==========  ========
+Tile after synthesis, depth 24             23,801      Record 4
+Tile after placement repair, depth 24      34,828      Record 4
+``nt_integrate``, first RTL at depth 16    14,538      Record 1
+``nt_sweep``, first RTL at depth 16        8,936       Record 1
+Ring stage and handshake, first RTL        about 720   Record 1
+=========================================  ==========  ========
+
 3.2 Ingress, lookup and fetch
 -----------------------------
 
 The west port loads a two-entry input buffer, which feeds a four-entry FIFO.
 The axon lookup reads the descriptor of the spike at the FIFO head from port 1
 of ``axon_map_ram``, and the fetch walks its list, reading both synapse SRAMs
-at one address to form a 64-bit word. The lookup of the next spike overlaps
-the fetch of the current list, so consecutive lists follow with no idle
-cycle. A list of length 0 is consumed with no update.
+at one address to form a 64-bit word. The next descriptor is taken in the
+cycle that reads the last word of the current list, so consecutive lists
+follow with no idle cycle. A list of length 0 is consumed with no update.
 
 A sparse word carries four entries, one for each lane. A dense word carries
-eight and takes two cycles, lane i taking byte i and then byte i+4. Entries at
-an index at or beyond the list length are masked. The fetch reads ahead into a
-small word buffer and issues a read only when its capture register is sure to
-have room, because the SRAM output is not held after the cycle that follows
-the read. No SRAM address depends combinationally on a queue's accept.
+eight and takes two cycles, lane i taking byte i and then byte i+4. The
+second cycle is skipped when the list ends within the first four bytes.
+Entries at an index at or beyond the list length are masked.
+
+The lookup and the fetch each capture their SRAM read data in a three-place
+queue. A read is launched only when its place is sure to be free, because the
+SRAM output is not held after the cycle that follows the read, and three
+places keep one read per cycle going. No SRAM address depends
+combinationally on a queue's accept.
 
 3.3 Accumulator read-modify-write
 ---------------------------------
 
 Each of the four accumulator banks applies one update per cycle with no stall.
-An update reads its word on port 1 and writes it back on port 0. The
-accumulator word address is {c[8:2], slot[2:1]} and slot[0] selects the 16-bit
-half. The steps of one update A are given below, where edge 0 is the edge at
-which the SRAM latches A's read address.
+An update reads its word on port 1 and writes it back on port 0, unless it
+takes its operand from a forwarding register (below). The accumulator word
+address is {c[8:2], slot[2:1]} and slot[0] selects the 16-bit half. The steps
+of one update A are given below, where edge 0 is the edge at which the SRAM
+latches A's read address.
 
 ========  ==============================================================
 Edge      Update A
@@ -176,19 +202,21 @@ Distance    B read edge  A at B's add (1 to 2 of B)  B's operand
 When several stages hold the same word, the youngest wins (S1 before S2
 before S3). Two rules follow from the table and bind the RTL:
 
-* A bank issues no read for an update whose word matches one of the three
-  before it. At distance 3 that read would be latched on the edge that latches
-  A's write to the same word, which the macro leaves undefined and the SRAM
-  wrapper's assertion rejects.
-* The address compare is on the word, not the half, and S1 to S3 hold the
-  whole 32-bit word as it stands after their update, which is written back
-  with all four bytes enabled. An update without a read then still finds the
-  other half of its word.
+* A bank issues no read for an update whose word matches an update issued
+  in any of the three cycles before it. At distance 3 that read would be
+  latched on the edge that latches A's write to the same word, which the
+  macro leaves undefined and the SRAM wrapper's assertion rejects.
+* The address compare is on the word, not the half. The add runs on both
+  halves, with a weight of 0 on the half that is not updated, and S1 to S3
+  hold the whole 32-bit word as it stands after their update, which is
+  written back with all four bytes enabled. An update without a read then
+  still finds the other half of its word.
 
-The compares use registered addresses and give registered one-hot selects.
-The loop from S1 through the four-input select, the 16-bit prefix adder and the
-saturation back to S1 is one full cycle, and it is one of the two paths that
-set the clock (section 9).
+The compares are made between the queue's head register and the issue, read
+and add stages of the bank, and the one-hot selects they give are
+registered. The loop from S1 through the four-input select, the 16-bit prefix
+adder and the saturation back to S1 is one full cycle, and it is one of the
+paths named in section 9.2.
 
 3.4 Sweep
 ---------
@@ -204,26 +232,28 @@ Edge            Event
 ==============  ===========================================================
 B               Barrier taken into the input buffer
 B+1             Barrier at the FIFO head (``barrier_pending``)
-B+2             Sweep starts, ``barrier_take`` pops the barrier
-B+3             ``sweep_read`` high, pair 0 on the accumulator pins
+B+2             Sweep starts, ``barrier_take`` set
+B+3             Barrier popped, ``sweep_read`` high, pair 0 on the
+                accumulator and state pins
 B+4+k           Edge 0 of pair k, read address latched
 B+5+k           Half of pair k cleared in its two banks
 B+12+k          State of pair k written
 B+13+k          Packet of pair k presented on east, if it spiked
 B+260           Last clear (pair 255)
-B+267           Last state write (pair 255)
-B+268           Step becomes s+1, the FIFO resumes
-B+269           Barrier presented on east (``east_valid`` set)
-B+270           Barrier handshake on east, with ``east_ready`` high
+B+267           Last state write (pair 255), step becomes s+1, the FIFO
+                resumes
+B+268           Barrier presented on east (``east_valid`` set) when pair
+                255 sent no packet
+B+269           Barrier presented on east after a packet of pair 255
 ==============  ===========================================================
 
-Edges B+4+k, B+13+k and B+269 bind the RTL. The split from B to B+3 is the
-planned one. The sweep length is 269 cycles from the west handshake to the
-barrier on the east port, against the specification's limit of 279. The
-testbench's figure ``sweep_cycles`` counts from handshake to handshake and
-therefore reads 270 for this timing. The sweep does not depend on the number
-of spikes, because a pair packet carries both compartments and spikes that
-meet a full egress queue wait in the pending vector.
+The testbench holds the tile to edges B+4+k and B+13+k and to a barrier
+presented no later than B+269. Its figure ``sweep_cycles`` counts from the
+barrier's west handshake to its east handshake, so it reads 269 or 270 for
+this timing. The workload run measured 270 cycles (Records 3 and 4), against
+the specification's limit of 279. The sweep does not depend on the number of
+spikes, because a pair packet carries both compartments and spikes that meet
+a full egress queue wait in the pending vector.
 
 3.5 Spike latency
 -----------------
@@ -240,14 +270,29 @@ Edge   Stage
 1      Sums and state words captured (``sweep_sum0``, ``sweep_sum1``),
        clear of the read halves latched
 2      Profile of each compartment read from the table and registered
-3      Decay multiplies, first stage
-4      Decay products complete, input and bias added beside them
-5      u' registered
-6      v' sum registered
-7      Threshold compare, v' reset on a spike, state word formed
-8      State write latched, pair packet enters the egress
+       with u, v and the input
+3      Decay products u x du and v x dv registered in carry-save form,
+       as a sum row and a carry row each
+4      Four rows compressed to two for each compartment (u, input and the
+       two product rows for u', v, bias and the two product rows for v')
+5      u' added and saturated, v partial sum (v - decay product + bias)
+       added, both registered
+6      v sum (partial sum + u') registered without saturation, threshold
+       compare registered
+7      v' saturated and set to 0 on a spike, state word and spike
+       registered
+8      State write latched, pair packet written into the egress queue
 9      Packet loaded into the east register, ``east_valid`` set
 =====  ================================================================
+
+The decay product is subtracted in carry-save form. Its two rows are shifted
+down by 12 bits, and the carry out of the bits shifted away is added as a
+bit of its own, so the shifted product is exact. The threshold compare does
+not wait for the saturation of v'. It takes the sign of the unsaturated v
+sum minus the threshold, which gives the result of comparing v', because a
+threshold of 8191 or less lies inside the saturation range and a threshold
+with bit 13 set never fires. The adders of stages 5 and 6 are prefix adders
+whose nodes synthesis keeps (Record 3).
 
 Consecutive spiking pairs give packets on consecutive cycles. A state write
 (edge 8 of pair k) and a state read (edge 0 of pair k+8) are always on
@@ -257,17 +302,29 @@ different words.
 ---------------------------------
 
 A pair that spikes sends one packet with its pair index and a two-bit mask.
-A pair with no spike sends nothing. The east register is loaded from the
-egress queue or, when the queue is empty, straight from the pipeline.
-``east_ready`` drives the register's load enable and the queue's pop
-directly, so no packet is lost or repeated when the router drops ready
-in the cycle of a presentation.
+A pair with no spike sends nothing. At its edge 8 the packet enters a
+four-entry egress queue, and the east register is loaded from the head of
+the queue. ``east_ready`` drives the register's load enable and the pops
+directly, so no packet is lost or repeated when the router drops ready in
+the cycle of a presentation.
 
-A pair that meets a full egress queue sets its two bits in a 512-bit pending
-vector. From then on in that sweep all later spiking pairs also go to the
-vector, which keeps the ascending order. Once the queue has drained, the
-pending pairs are sent in ascending pair order, and the barrier follows the
-last of them. The sweep and the step advance do not wait for any of this.
+A spiking pair that finds four entries in the queue sets its two bits in a
+512-bit pending vector. The queue counts as full before the pop of the same
+cycle, which keeps ``east_ready`` out of this decision. From then on in that
+sweep all later spiking pairs also go to the vector, which keeps the
+ascending order.
+
+The pending vector is searched from registers. Its 256 pairs form 16 groups
+of 16, and each group has a registered flag that is set while it holds a
+pair. A registered one-hot select marks the lowest such group. When the
+32-bit group buffer is empty and the vector holds a pair, the selected group
+is moved whole into the buffer and cleared in the vector, and the select for
+the next load is prepared from registers in the same cycle. The first pair
+in the buffer is found by a tree of four levels. The east register takes
+packets from the queue first and then from the buffer, so the pending pairs
+leave in ascending pair order after the queue has drained. The barrier is
+loaded once the queue, the buffer and the vector are all empty. The sweep
+and the step advance do not wait for any of this.
 
 4. Memories and word layouts
 ============================
@@ -275,17 +332,17 @@ last of them. The sweep and the step advance do not wait for any of this.
 The nine SRAMs are sky130 OpenRAM macros with one read-write port (port 0) and
 one read port (port 1), each behind a wrapper. Their use is given below.
 
-===============  =================================  =============  ============  =============
-Instance         Macro                              Size (um)      Port 1        Port 0
-===============  =================================  =============  ============  =============
-axon_map_ram     sky130_sram_1kbyte_1rw1r_32x256_8  479.8 x 397.5  Lookup        Configuration
-synapse_ram0, 1  sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.5  Fetch         Configuration
-accum_ram0 to 3  sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.5  Update read,  Update write,
-                                                                   sweep read    sweep clear,
-                                                                                 configuration
-state_ram0, 1    sky130_sram_1kbyte_1rw1r_32x256_8  479.8 x 397.5  Sweep read    Sweep write,
-                                                                                 configuration
-===============  =================================  =============  ============  =============
+===============  =================================  ==============  ============  =============
+Instance         Macro                              Size (um)       Port 1        Port 0
+===============  =================================  ==============  ============  =============
+axon_map_ram     sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.5  Lookup        Configuration
+synapse_ram0, 1  sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.54  Fetch         Configuration
+accum_ram0 to 3  sky130_sram_2kbyte_1rw1r_32x512_8  683.1 x 416.54  Update read,  Update write,
+                                                                    sweep read    sweep clear,
+                                                                                  configuration
+state_ram0, 1    sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.5  Sweep read    Sweep write,
+                                                                                  configuration
+===============  =================================  ==============  ============  =============
 
 Each port latches its address at a rising edge. The array is read and
 written after the following falling edge, and the read data is valid from
@@ -403,13 +460,14 @@ sat14 clamps to [-8192, 8191]::
    if spike: v' = 0
 
 The arithmetic shift rounds toward minus infinity, so a negative value loses
-one more unit than a positive value of the same size. The intermediate sums
-are formed in 18 bits, wide enough not to wrap before the saturation.
-The compare takes v' as signed and the threshold as unsigned, so a threshold
-above 8191 never fires and a threshold of 0 fires whenever v' is not negative.
-The new state holds u', v' and the unchanged profile index. The values u and
-v are 14-bit signed, input is 16-bit signed, du and dv are 12-bit unsigned (in
-units of 1/4096), bias is 14-bit signed and threshold 14-bit unsigned.
+one more unit than a positive value of the same size. The sum for u' is
+formed in 17 bits and the sum for v' in 16 bits, wide enough not to wrap
+before the saturation. The compare takes v' as signed and the threshold as
+unsigned, so a threshold above 8191 never fires and a threshold of 0 fires
+whenever v' is not negative. The new state holds u', v' and the unchanged
+profile index. The values u and v are 14-bit signed, input is 16-bit signed,
+du and dv are 12-bit unsigned (in units of 1/4096), bias is 14-bit signed and
+threshold 14-bit unsigned.
 
 The worked cases below fix the rounding and the saturation for the model and
 the testbench.
@@ -432,35 +490,63 @@ mixed signs it differs only when a partial sum saturates.
 7. Scatter queues and their depth
 =================================
 
-Lane i sends its entry to bank c[1:0] through a 4x4 crossbar. Each bank has
-one queue of ``SCATTER_QUEUE_DEPTH`` places, which accepts up to four entries
-in a cycle, one from each lane. When a queue has fewer free places than
-requests it grants the lanes in round-robin order, and the others retry in the
-next cycle. The word in the lanes advances when all four of its entries have
-been accepted. The queues sit with the lanes, so the crossbar and the grant
-logic are local, and each queue head reaches its bank through one or two
-register stages. A bank takes one update per cycle and gives no
-backpressure.
+7.1 Queue structure
+-------------------
 
-The queues are the largest block of flops in the tile, so their depth sets
-much of its area. The depth is 16 as planned. After the first synthesis it is
-set to a value between the lowest depth at which the workload run measures
-2.5 updates per cycle or more and 32. At a depth of 8 the sustained rate is
-expected to fall to about 2.2. The figures in the following table come from
-the first synthesis and the workload run at each depth.
+Each lane decodes one entry of the word and registers it with a one-hot
+request for each of the four bank queues (bank c[1:0]), so the queues see
+their requests straight from flops. The lane's entry register is clock gated
+by the word advance. Each bank has one queue of ``SCATTER_QUEUE_DEPTH``
+places, which accepts up to four entries in a cycle, one from each lane.
 
-=======  ==============  ==============  ===================  ===============
-Depth    Scatter cells   Tile cells      Updates per cycle    Sweep cycles
-=======  ==============  ==============  ===================  ===============
-8
-12
-16
-24
-32
-=======  ==============  ==============  ===================  ===============
+The places of a queue form four columns, place p standing in column p mod 4
+and row p / 4. The entries accepted in one cycle take consecutive places from
+the tail, so they land in four different columns and each column needs a
+single 4:1 select. The offset of a lane from the tail is the number of
+requesting lanes ahead of it in round-robin order. It does not depend on the
+free places and is registered with the requests.
 
-The workload run is repeated at the depth chosen and at the next lower one in
-the table, and both runs are recorded.
+When a queue has fewer free places than requests, the lanes with the lowest
+offsets are granted. The others keep their requests and retry in the next
+cycle, with their offsets reduced by the number accepted, and the first lane
+denied leads the round-robin order from then on. The count, the room flags
+and the occupied flag of the queue are prepared for each possible number of
+accepted entries and selected last. The word in the lanes advances when no
+queue denies an entry.
+
+The head of a queue moves into a head register in every cycle the queue
+holds an entry, and the head register feeds the bank's issue register
+(section 3.3). A bank takes one update per cycle and gives no backpressure,
+so the queue counts the head place as free in the cycle it leaves.
+
+7.2 Depth
+---------
+
+``SCATTER_QUEUE_DEPTH`` must be a multiple of 4 from 8 to 60, because the
+four columns need at least two rows and the queue counts its places in six
+bits. The queues are the largest block of flops in the tile, so their depth
+sets much of its area. The workload run of the testbench and the cell counts
+at each depth (Record 4) are given below.
+
+=====  =================  ==================  =============  ============
+Depth  Updates per cycle  Cells, synthesized  Cells, placed  Sweep cycles
+=====  =================  ==================  =============  ============
+8      3.525              not run             not run        270
+12     3.638              not run             not run        270
+16     3.687              not run             not run        270
+24     3.723              23,801              34,828         270
+32     3.749              27,223              34,674         270
+=====  =================  ==================  =============  ============
+
+All depths measured meet the rate of 2.5 updates per cycle. Among them the
+depth is set to 24, whose placed count comes nearest the planned 35,000
+cells (172 cells away, against 326 at depth 32). The two placed counts
+differ by less than placement repair moves them between runs. At the next
+lower depth, 16, the rate is 3.69. The rate stays well above 2.5 even at depth 8, because each
+queue takes up to four entries in a cycle and its head leaves in every
+cycle, so the queues rarely fill on random traffic. Between depths 24 and 32
+the synthesized tile grows by about 430 cells for each place added to the
+four queues.
 
 8. Floorplan
 ============
@@ -469,90 +555,141 @@ the table, and both runs are recorded.
 ---------------------------
 
 The outline is a rectangle 1.4 times as wide, west to east, as it is tall.
-The starting utilization is 45%, measured as the sign-off check measures it
-(standard cells, taps and macros over the core area) on the database after
-the scan swap and tap insertion, before placement repair. The core area is
-derived as follows.
+The starting utilization is 45%, within 0.5%, measured as the sign-off check
+measures it (standard cells, taps and macros over the core area) on the
+database after the scan swap and tap insertion, before placement repair. The
+floorplan sizes the core from the netlist in each run, and the outline is
+frozen at RTL freeze.
 
-=========================================  ===========
-Item                                       Area (mm2)
-=========================================  ===========
-Standard cells after the scan swap         0.40
-Tap cells                                  0.06
-Six 2 kbyte macros (683.1 x 416.5 um)      1.71
-Three 1 kbyte macros (479.8 x 397.5 um)    0.57
-Total placed area                          2.74
-Core area at 45% (2.74 / 0.45)             6.09
-=========================================  ===========
+The taps stand in a checkerboard, one tap of 0.46 um for every two tap
+distances of 14 um along a row, so they take a share t = 0.46 / 28 = 0.0164
+of the row area outside the macros and their 6 um halos. With C the area of
+the standard cells after the scan swap, M the area of the macros and H their
+area with the halos, the core area A is therefore::
 
-With a width of 1.4 times the height, the core is 2.92 mm by 2.09 mm
-(6.10 mm2, 44.9% utilization). The die adds a margin of 10.88 um on each side.
-The outline is set from the first synthesis and frozen at RTL freeze.
+   A = (C + M - t H) / (0.45 - t)
+
+The figures of the floorplan of Record 2 (the first netlist, at depth 16) are
+given below. M counts six macros of 683.1 x 416.54 um and three of
+479.78 x 397.5 um.
+
+=================================================  ============
+Item                                               Value
+=================================================  ============
+Standard cells after the scan swap (C)             0.3172 mm2
+Macros (M)                                         2.2794 mm2
+Macros with their halos (H)                        2.3914 mm2
+Core area (A)                                      5.8982 mm2
+Taps as placed                                     0.0589 mm2
+Cells, taps and macros over the core               45.02%
+=================================================  ============
+
+The core height is rounded to whole rows of 2.72 um and the width to whole
+sites of 0.46 um, which gives a core of 2875.92 um by 2050.88 um. The die
+adds the margin of 10.88 um, rounded up to whole sites on the west and east
+(11.04 um) and to whole rows on the south and north (10.88 um), for a die of
+2898.00 um by 2072.64 um (Record 2).
 
 8.2 Macro columns
 -----------------
 
-The macros stand in three columns that follow the data flow. All four macro faces
-carry pins (port 0 data on the bottom face, port 0 control on the left,
-port 1 data on the top and port 1 control on the right, with a few port 1
-address pins and the 1 kbyte macro's ``clk0`` on the bottom), so each face,
-including those at the column ends, has a placeable channel of at least
+The macros stand in three columns that follow the data flow. All four macro
+faces carry pins (in R0, port 0 data on the bottom face, port 0 control on
+the left, port 1 data on the top and port 1 control on the right, with a few
+port 1 address pins and the 1 kbyte macro's ``clk0`` on the bottom), so each
+face, including those at the column ends, has a placeable channel of at least
 60 um, to which the 6 um halo of each macro is added. The placer is kept out
 of narrower gaps by blockages. The floorplan takes the pin faces from the
-macro LEF, and its script shares the space left over the minimum channels in
-fixed proportions, so the figures below move slightly with the core size. The
-planned widths from west to east, with the halos, are given below.
+macro LEF.
 
-=============================  ==========  ===================================
-Region                         Width (um)  Contents
-=============================  ==========  ===================================
-West channel                   201.7       Ingress, west pins at mid-height
-West column                    683.1       ``axon_map_ram``, ``synapse_ram0``,
-                                           ``synapse_ram1``
-Lane channel                   391.2       Fetch word buffer, unpack lanes,
-                                           scatter queues
-Centre column                  683.1       ``accum_ram0`` to ``accum_ram3``
-Update channel                 303.4       Update pipelines, profile table
-East column                    479.8       ``state_ram0``, ``state_ram1``
-East channel                   177.7       Egress, east pins at mid-height
-Total                          2920.0
-=============================  ==========  ===================================
+Each vertical channel gets its minimum (66 um at the core edges and 72 um
+between columns, halos included) and a fixed share of the width left over.
+On the core of Record 2 that is 2875.92 - 2 x 683.10 - 479.78 - 276 =
+753.94 um, so the widths move slightly with the core size. The regions from
+west to east are given below.
 
-The centre column stacks four 416.5 um banks in 2090 um, which leaves
-423.8 um for its five horizontal channels. The end channels get the minimum
-and the three inner channels share the rest. The banks stand in pairs whose
-port 1 faces look at each other, so that the read data of banks 0 and 1 share
-one channel and those of banks 2 and 3 another. The planned stack from the
-south edge is given below.
+==============  ============  =====  ==========  ===================================
+Region          Minimum (um)  Share  Width (um)  Contents
+==============  ============  =====  ==========  ===================================
+West channel    66            17%    194.17      Ingress, lookup, west pins
+West column                          683.10      ``axon_map_ram``, ``synapse_ram0``,
+                                                 ``synapse_ram1``
+Lane channel    72            40%    373.58      Fetch word buffer, unpack lanes,
+                                                 scatter queues
+Centre column                        683.10      ``accum_ram0`` to ``accum_ram3``
+Update channel  72            29%    290.64      Update pipelines, profile table
+East column                          479.78      ``state_ram0``, ``state_ram1``
+East channel    66            14%    171.55      Egress, east pins
+Total                                2875.92
+==============  ============  =====  ==========  ===================================
 
-=====================================  ===========  =========================
+The west column aligns its macros on its east side, the centre column
+centres them and the east column aligns them on its west side. Along each
+column the macros are placed from north to south. In R0 port 1 (``dout1``)
+is on the north face, and MX turns it to the south face, so pairs of macros
+face each other across shared read channels. Each horizontal channel gets
+its minimum, again 66 um at the column ends and 72 um between macros, and
+the height left over is shared by weights of the column. Each top edge is
+then moved down onto the SRAM pitch, 0.8 um above a multiple of 6.9 um from
+the die origin, where columns of these macros have been seen to route. The
+placement that the present settings give on the core of Record 2 is given
+below.
+
+=================  =============  ===========  ==============
+Macro              Column         Orientation  Top edge (um)
+=================  =============  ===========  ==============
+``axon_map_ram``   West           MX           1994.90
+``synapse_ram0``   West           MX           1387.70
+``synapse_ram1``   West           R0           759.80
+``accum_ram0``     Centre         MX           1994.90
+``accum_ram1``     Centre         R0           1505.00
+``accum_ram2``     Centre         MX           987.50
+``accum_ram3``     Centre         R0           497.60
+``state_ram0``     East           MX           1732.70
+``state_ram1``     East           R0           732.20
+=================  =============  ===========  ==============
+
+In the west column ``axon_map_ram`` stands above the two synapse SRAMs,
+which face each other on their port 1 faces across a channel of 211.36 um,
+halos included. In the east column the two state SRAMs face each other on
+their port 1 faces across a channel of 603.00 um.
+
+The centre column stacks four banks of 416.54 um in 2050.88 um, which leaves
+384.72 um for its five channels. The channel between ``accum_ram1`` and
+``accum_ram2`` holds the write ports of both banks and takes the whole
+height left over the minimum channels. Moving the top edges onto the SRAM
+pitch then shifts a few micrometres between the channels. The stack from
+north to south is given below, with the halos counted in the channels.
+
+=====================================  ===========  ===========
 Row                                    Height (um)  Orientation
-=====================================  ===========  =========================
-End channel (port 0 of bank 3)         69.5
-``accum_ram3``                         416.5        R0
-Read channel of banks 3 and 2          95.0
-``accum_ram2``                         416.5        MX
-Write channel of banks 2 and 1         95.0
-``accum_ram1``                         416.5        R0
-Read channel of banks 1 and 0          95.0
-``accum_ram0``                         416.5        MX
-End channel (port 0 of bank 0)         69.5
-=====================================  ===========  =========================
+=====================================  ===========  ===========
+End channel (port 0 of bank 0)         66.86
+``accum_ram0``                         416.54       MX
+Read channel of banks 0 and 1          73.36
+``accum_ram1``                         416.54       R0
+Write channel of banks 1 and 2         100.96
+``accum_ram2``                         416.54       MX
+Read channel of banks 2 and 3          73.36
+``accum_ram3``                         416.54       R0
+End channel (port 0 of bank 3)         70.18
+Total                                  2050.88
+=====================================  ===========  ===========
 
 The lanes and the scatter queues sit at the height of the write channel, in
 the middle of the bank column, so the four paths from the queues to the banks
-are of similar length. In the west column the two synapse SRAMs face each
-other on their port 1 faces at the same height, with ``axon_map_ram`` above
-them. The capture flops of the ``dout0`` and ``dout1`` outputs sit within about
-100 um of their pins, because the outputs drive at most 27.6 fF.
+are of similar length. The capture flops of the ``dout0`` and ``dout1``
+outputs sit within about 100 um of their pins, because the outputs drive at
+most 27.6 fF. The placer runs at a target density of 0.30, with soft
+blockages 30 um deep at the mouths of the channels between stacked macros,
+which cut the overflow of the global route estimate by about three quarters
+(Record 2).
 
 8.3 Pins and routing layers
 ---------------------------
 
-The west and east ports sit at the middle of their edges on met3. The clocks,
-resets, ring ports and scan ports sit on the north edge on met2 or met4, with
-the ring input over the west half and the ring output over the east half.
-Signals may use met1 to met5.
+The pins and the routing layers are given in the Integration Notes,
+sections 1, 2 and 4.
 
 9. Clocking and timing budgets
 ==============================
@@ -560,13 +697,17 @@ Signals may use met1 to met5.
 9.1 Clock trees and gates
 -------------------------
 
-``clk`` drives about 4,500 flops and the 18 SRAM clock pins in one tree, with
-the SRAM clock pins balanced to the flops. An early SRAM clock would help only
-the half-cycle reads, which have slack to spare, and would take time from the
-accumulator loop and the other paths into the SRAMs. ``ring_clk`` has a
-small tree of its own. Clock gates use the kit's sdlclkp cell behind
-``nt_clock_gate``, with the test enable tied to ``scan_en``, on the profile
-table, the update pipelines and the scatter queues.
+``clk`` drives the core flops (6,607 in the netlist of Record 2) and the 18
+SRAM clock pins in one tree, with the SRAM clock pins balanced to the flops.
+An early SRAM clock would help only the half-cycle reads, which have slack
+to spare, and would take time from the accumulator loop and the other paths
+into the SRAMs. ``ring_clk`` has a small tree of its own. The settings of
+both trees are given in the Integration Notes, section 4.
+
+Clock gates use the kit's sdlclkp cell behind ``nt_clock_gate``, with the
+test enable tied to ``scan_en``. There is one gate for each scatter queue
+place (96 at depth 24), each profile table word (32), the entry register of
+each unpack lane (4) and each update pipeline (2).
 
 9.2 Budgets
 -----------
@@ -586,49 +727,53 @@ Capture flop setup, slow corner                0.40      0.40
 Left for the ``dout`` wire                     5.20      4.95
 =============================================  ========  ========
 
-The mesh ports have 45% of the period outside the tile (5.921 ns at 76 MHz,
-5.696 ns at 79 MHz). The paths from the west pins to the input buffer and
-from the east and ``west_ready`` flops to their pins therefore have 6.84 ns at
-76 MHz and 6.56 ns at 79 MHz, less the delay or setup of the flop. For
-``east_ready`` at the base the budget is 13.157 - 5.921 - 0.4 = 6.8 ns, which
-covers a buffer tree to the 33 flops of the east register and the pop of the
-egress queue (6.56 ns at 79 MHz). Ring ports have 20 ns outside the tile in both modes, which
-leaves 29.6 ns of the 50 ns period. In scan shift mode the mesh and scan
-ports have 18 ns (45% of 40 ns).
+The port budgets are given in the Integration Notes, section 6.
 
-The two paths that set the clock are the accumulator loop of section 3.3 (a
-four-input select, a 16-bit prefix adder and the saturation) and the scatter
-accept and advance logic (free places, round-robin grant, word advance). Both
-are estimated at about 8.5 to 9 ns at the slow corner, against 12.76 ns at
-76 MHz and 12.26 ns at 79 MHz after the uncertainty. A ripple adder in the
-loop would not close.
+The paths expected to set the clock were the accumulator loop of section 3.3
+(a four-input select, a 16-bit prefix adder and the saturation) and the
+scatter accept and advance logic (free places, round-robin grant, word
+advance). The setup slack measured on them and on the worst path after the
+first placement (Record 2, ideal clocks, before the rebuild of Record 3) is
+given below.
+
+==================================================  =============  =============
+Path                                                13.157 ns      12.658 ns
+==================================================  =============  =============
+Worst path, decay multiplier of the update pipes    +1.460         +0.961
+Scatter queues                                      +1.809         +1.310
+Accumulator loop                                    +2.850         +2.351
+==================================================  =============  =============
+
+Record 3 then rebuilt the scatter queues and the adders of the update
+pipelines. Its synthesis timing report, which is pessimistic against
+placement, gives the worst scatter path +1.76 ns at 12.658 ns and the worst
+sweep path 8.81 ns.
 
 10. Scan
 ========
 
 The flops are swapped for mux-D scan flops after the floorplan and stitched
-by location after the first global placement. The chains are given below.
+by location after the first global placement. The flops of both reset
+synchronizers stay out of the chains, because a shifted 0 in a synchronizer
+would reset its domain in mid-shift. The first stage of each data
+synchronizer stays out as well, because a scan multiplexer there would put
+logic on the crossing. Record 2 kept seven flops plain in this way.
 
-=======  ============  ===================================================
-Chain    Clock         Flops
-=======  ============  ===================================================
-0 to 6   ``clk``       Core domain, balanced, about 640 flops each
-7        ``ring_clk``  Ring domain
-=======  ============  ===================================================
-
-The flops of both reset synchronizers stay out of the chains, because a
-shifted 0 in a synchronizer would reset its domain in mid-shift. No chain
-ends on the first stage of a data synchronizer. ``scan_en`` gets a buffer
-tree. In the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0. A
-scan shift simulation moves a pattern through each chain of the routed
-netlist.
+The flops of each clock are cut into slices of equal count from west to
+east, which follows the order of the scan pins on the north edge, and each
+slice is ordered from its ``scan_in`` pin by taking the nearest flop each
+time. ``scan_en`` gets a buffer tree from placement repair. The chains, the
+conditions of shift mode and the scan ports of the RTL are given in the
+Integration Notes, section 7. A scan shift simulation moves a pattern
+through each chain of the netlist.
 
 11. Power grid and IR drop
 ==========================
 
 The grid uses met1 rails, met4 vertical straps and met5 horizontal straps.
 The met5 straps cross the SRAMs and connect to their met4 rings, and the core
-met4 straps stop at the macro halos.
+met4 straps stop at the macro halos. The strap sizes and the supply pins are
+given in the Integration Notes, section 3.
 
 The chip's limit is a static drop of 3% per rail (48 mV at 1.60 V), with
 8 mW for each SRAM macro (72 mW for nine). The drops of the chip grid and the
@@ -667,5 +812,6 @@ rebuilt. The ECO obeys the following rules.
 Any change to the RTL or the tests that the ECO needs is kept as a patch that
 the build applies to a copy. The ECO has a sign-off configuration of its own,
 with the same limits, a ``[frozen]`` table and the ECO targets (a period of
-12.658 ns, port budgets of 5.696 ns and the 4% bound). Each round records the
-instances it touched and its timing figures.
+12.658 ns, the 79 MHz port budgets of the Integration Notes, section 6, and
+the 4% bound). Each round records the instances it touched and its timing
+figures.

@@ -1,0 +1,268 @@
+=========================================
+Neurosynaptic Core Tile Integration Notes
+=========================================
+
+1. The tile as a block
+======================
+
+The neurosynaptic core tile (``neuro_tile``) is a hard block of sky130hd
+cells and nine SRAM macros. Its die is 2898.00 um by 2072.64 um (Record 2).
+The floorplan sizes the outline from the netlist in each run, as the
+Specification, section 8.1 derives, so the figures in this document follow
+the floorplan of Record 2 and move slightly until the RTL freezes. The tile
+routes on met1 to met5, with met5 as its top layer. Its signal pins lie on
+the west, east and north edges, and its supply pins are met5 straps across
+the core. Its ports, packets and registers are given in the Neurosynaptic
+Core Tile Interface.
+
+2. Pins
+=======
+
+A signal pin is a rectangle 0.3 um wide and 1.0 um deep at the die edge,
+centred on a routing track. Within a group the pins stand 8 tracks apart and
+follow the dictionary order of their names, from south to north on the west
+and east edges and from west to east on the north edge. The west and east
+groups are centred on the mid-height of the die, and each north group on a
+fixed fraction of the die width. Positions are pin centres, measured from
+the lower left corner of the die.
+
+2.1 West and east edges
+-----------------------
+
+The mesh ports sit on met3 at a pitch of 5.44 um, as given below.
+
+=====  =====  ===============================================  ==============
+Edge   Layer  Pins, south to north                             y (um)
+=====  =====  ===============================================  ==============
+West   met3   ``west_data[0]`` to ``west_data[31]``,           946.90 to
+              ``west_ready``, ``west_valid``                   1126.42
+East   met3   ``east_data[0]`` to ``east_data[31]``,           946.90 to
+              ``east_ready``, ``east_valid``                   1126.42
+=====  =====  ===============================================  ==============
+
+2.2 North edge
+--------------
+
+The clocks, resets, ring ports and scan ports sit on met2 at a pitch of
+3.68 um, in ten groups. The groups are given below from west to east.
+
+=====  ========  ====================================================  ==================
+Group  Fraction  Pins, west to east                                    x (um)
+=====  ========  ====================================================  ==================
+1      0.071     ``scan_in[0]``, ``scan_out[0]``                       204.01 to 207.69
+2      0.214     ``scan_in[1]``, ``scan_out[1]``                       618.47 to 622.15
+3      0.290     ``ring_in_data[0]`` to ``ring_in_data[7]``,           825.93 to 855.37
+                 ``ring_in_valid``
+4      0.357     ``scan_in[2]``, ``scan_out[2]``                       1032.93 to 1036.61
+5      0.460     ``clk``, ``ring_clk``, ``ring_rst_n``, ``rst_n``,     1322.27 to 1344.35
+                 ``scan_en``, ``scan_in[7]``, ``scan_out[7]``
+6      0.540     ``scan_in[3]``, ``scan_out[3]``                       1563.31 to 1566.99
+7      0.643     ``scan_in[4]``, ``scan_out[4]``                       1861.39 to 1865.07
+8      0.710     ``ring_out_data[0]`` to ``ring_out_data[7]``,         2043.09 to 2072.53
+                 ``ring_out_valid``
+9      0.786     ``scan_in[5]``, ``scan_out[5]``                       2275.85 to 2279.53
+10     0.929     ``scan_in[6]``, ``scan_out[6]``                       2690.31 to 2693.99
+=====  ========  ====================================================  ==================
+
+The scan pairs of chains 0 to 6 run from west to east in chain order, so
+that each chain takes the flops of one slice of the core (Specification,
+section 10). The ring input group lies in the west half of the edge and the
+ring output group in the east half. The clocks and resets enter near the
+middle.
+
+3. Supplies
+===========
+
+The tile has one supply, ``VPWR``, and one ground, ``VGND``. The SRAMs'
+``vccd1`` and ``vssd1`` connect to them inside the tile. The grid layers are
+given below.
+
+=====  ==============  ==========  ===============  ===============================
+Layer  Direction       Width (um)  Pitch (um)       Use
+=====  ==============  ==========  ===============  ===============================
+met1   west to east    0.48        2.72 (rows)      Rails of the standard cells
+met4   south to north  1.60        27.60 per net    Straps, stopped at the macro
+                                                    halos
+met5   west to east    1.60        27.20 per net    Straps and supply pins, run over
+                                                    the macros onto their met4 rings
+=====  ==============  ==========  ===============  ===============================
+
+The met5 straps of ``VPWR`` and ``VGND`` alternate 13.6 um apart and run the
+whole core width, from x = 11.04 um to x = 2886.96 um. On the core of
+Record 2 there are 75 straps of each net, ``VPWR`` centred at
+y = 38.08 + 27.2 n um and ``VGND`` at y = 24.48 + 27.2 n um (n = 0 to 74).
+
+The chip grid is expected to join the tile on these met5 straps. The feed
+points that the tile's IR-drop check assumes are listed in the ``[power]``
+table of the tile's sign-off configuration, and the chip grid must reach the
+tile at those points. The static drop limit is shared between the chip grid
+and the tile grid as given in the Specification, section 11.
+
+4. Clocks
+=========
+
+The tile takes two clocks at the periods of the Specification, section 2.
+They are asynchronous, and the tile needs no phase relation between them.
+Each clock has a separate tree inside the tile, as given below.
+
+============  ==============================================  ==================
+Clock         Sinks                                           Tree
+============  ==============================================  ==================
+``clk``       Core flops, clock gates, 18 SRAM clock pins     One tree, SRAM
+                                                              clock pins
+                                                              balanced with the
+                                                              flops
+``ring_clk``  Ring stage flops                                One tree
+============  ==============================================  ==================
+
+Each tree starts at a ``sky130_fd_sc_hd__clkbuf_16`` root buffer, which is
+placed two rows below the north edge of the core under its clock pin, and
+is built from the clkbuf_4, clkbuf_8 and clkbuf_16 cells with a skew bound
+of 0.15 ns. The clock gates are not cloned. Clock nets route on met3 to
+met5. The insertion delay of each tree is reported by the clock tree stage
+and will be carried by the Liberty views (section 8). No recorded run has
+built the trees yet.
+
+The clock gates take ``scan_en`` as their test enable, so a high
+``scan_en`` opens all of them.
+
+5. Resets
+=========
+
+Each clock domain has a reset pin, as given below.
+
+==============  ============  ======================  =========================
+Reset           Domain        Assertion               Release
+==============  ============  ======================  =========================
+``rst_n``       ``clk``       Asynchronous, low       Second rising edge of
+                                                      ``clk`` after ``rst_n``
+                                                      rises
+``ring_rst_n``  ``ring_clk``  Asynchronous, low       Second rising edge of
+                                                      ``ring_clk`` after
+                                                      ``ring_rst_n`` rises
+==============  ============  ======================  =========================
+
+Both resets are released through two-flop synchronizers inside the tile, so
+the chip can drive them from its reset logic without synchronizing them. The
+assertion clears ``west_ready``, ``east_valid`` and ``east_data`` (core
+reset) or ``ring_out_valid`` (ring reset) at once, with no clock edge. The
+release needs two edges of the domain's clock. Each domain can be reset
+alone while the other runs on, and the ports in each case are given in the
+Interface, section 6. After a core reset the west port stays closed until
+the ring master sets CONTROL.run.
+
+6. Port timing
+==============
+
+Each budget below is the part of the period that the chip may use outside
+the tile. The budgets count from the mean arrival of the clock at the tile's
+registers, so the insertion delay of the tile's tree is charged to neither
+side, and the chip tree must deliver ``clk`` and ``ring_clk`` to the tile's
+pins early by that delay. The budgets in the three timing cases are given
+below.
+
+===================================  ============  =================  ========  ========  ========
+Ports                                Clock         Rule               76 MHz    79 MHz    Shift
+===================================  ============  =================  ========  ========  ========
+``west_*``, ``east_*``               ``clk``       45% of the period  5.921 ns  5.696 ns  18.0 ns
+``ring_in_*``, ``ring_out_*``        ``ring_clk``  20 ns              20.0 ns   20.0 ns   20.0 ns
+``scan_in[0:6]``, ``scan_out[0:6]``  ``clk``       45% of the period  5.921 ns  5.696 ns  18.0 ns
+``scan_in[7]``, ``scan_out[7]``      ``ring_clk``  45% of the period  22.5 ns   22.5 ns   18.0 ns
+===================================  ============  =================  ========  ========  ========
+
+Inside the tile, the paths from the west pins to the input buffer and from
+the flops of ``west_ready``, ``east_valid`` and ``east_data`` to their pins
+therefore have 13.157 - 5.921 - 0.4 = 6.8 ns at 76 MHz (6.56 ns at 79 MHz),
+less the delay or setup of the flop. The ring ports keep
+50 - 20 - 0.4 = 29.6 ns inside the tile.
+
+``east_ready`` is the only input that is used combinationally. It drives the
+load enable of the 33 flops of the east register and the pops of the egress
+queue and the pending-vector buffer in the cycle of the transfer, so that the
+router can drop it in the cycle of a presentation. Its path inside the tile
+has the same budget of 6.8 ns at 76 MHz (6.56 ns at 79 MHz) for the buffer
+tree and the enable logic.
+
+All outputs come from flops. The constraints drive the inputs from a
+``sky130_fd_sc_hd__buf_4``, load the mesh outputs with 20 fF and the ring and
+scan outputs with 10 fF, and hold all nets to a transition of 0.5 ns.
+``rst_n``, ``ring_rst_n`` and ``scan_en`` belong to no clock. In functional
+mode their arrival is bounded to 12.658 ns, and they have no hold check.
+
+7. Scan
+=======
+
+The tile has eight scan chains of mux-D scan flops, stitched in the layout.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of Record 2
+are given below.
+
+=======  ============  =================================
+Chain    Clock         Flops (Record 2, depth 16)
+=======  ============  =================================
+0 to 6   ``clk``       943 or 944 each, 6,604 in all
+7        ``ring_clk``  105
+=======  ============  =================================
+
+In shift mode ``scan_en`` is 1, both clock pins carry the shift clock of the
+Specification, section 2, and ``rst_n`` and ``ring_rst_n`` are held at 1.
+The reset synchronizers are not in the chains (Specification, section 10),
+so the resets must stay inactive for the shift to hold. ``scan_en`` also
+opens the clock gates, so gated flops shift as well. In functional mode
+``scan_en`` is treated as static. It must change only while both clocks are
+stopped between shift and capture.
+
+The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` to 0, so only
+the layout netlist carries the chains. A chip simulation on the RTL sees
+``scan_out`` low.
+
+8. Hand-off views
+=================
+
+The views for the chip come from the routed database of each revision and
+are built by the Makefile. Each view is given below with its make target and
+its state.
+
+=========  ====================================================  ================  ======================
+View       Content                                               Make target       State
+=========  ====================================================  ================  ======================
+GDS        Routed layout merged with the cell and SRAM layouts   ``pnr-gds``       Rule in place, not
+                                                                                   built yet
+LEF        Abstract with outline, pins, supply straps and                          Not built yet
+           obstructions
+Liberty    Timing model at the slow corner (ss, 1.60 V, 100 C)                     Not built yet
+           and the fast corner (ff, 1.95 V, -40 C)
+Netlist    Routed Verilog with the scan chains, without taps     ``pnr-route``     Rule in place, not
+                                                                                   built yet
+SPEF       Parasitics extracted from the routed layout           ``pnr-route``     Rule in place, not
+                                                                                   built yet
+SDC        Constraints by mode (``TILE_MODE`` func or shift),    source file       In place
+           with ``CLK_PERIOD`` at 13.157 or 12.658 ns
+=========  ====================================================  ================  ======================
+
+The LEF and Liberty views have no make target yet. The placed netlist and
+DEF after scan stitching (``pnr-scan``) exist and are what Record 2
+measured, but they have no clock tree and are not hand-off views. The SDC
+takes the mean clock arrival of section 6 from a Tcl procedure of the
+sign-off environment, which the chip flow must provide or replace with the
+latencies of the tile's Liberty views.
+
+9. Revisions
+============
+
+The tile is delivered in two revisions, as given below.
+
+========  ==================  ===================================  ==========================
+Revision  Core clock          Made by                              For
+========  ==================  ===================================  ==========================
+Base      76 MHz (13.157 ns)  The whole flow                       First tapeout
+ECO       79 MHz (12.658 ns)  Timing ECO on the routed base        Next stepping, once the
+                                                                   mesh router is approved at
+                                                                   79 MHz
+========  ==================  ===================================  ==========================
+
+The ECO resizes, adds and moves standard cells only, so both revisions share
+the outline, the pins, the supply straps, the macro placement and the clock
+tree. Each revision has a GDS, netlist, SPEF and Liberty views of its own,
+and the ECO revision is constrained with ``CLK_PERIOD`` at 12.658 ns and the
+79 MHz budgets of section 6. The rules of the ECO are given in the
+Specification, section 12.
