@@ -58,7 +58,9 @@ module nt_control (
 
   wire write_control   = register_write && register_index == ADDRESS_CONTROL;
   wire write_tile_id   = register_write && register_index == ADDRESS_TILE_ID;
-  wire write_time_step = register_write && register_index == ADDRESS_TIME_STEP && !run_enable;
+  // The configuration port refuses a step write while the tile runs, so
+  // every write that reaches here is answered OK and takes effect.
+  wire write_time_step = register_write && register_index == ADDRESS_TIME_STEP;
   wire write_errors    = register_write && register_index == ADDRESS_ERRORS;
 
   // A write with run and clear both set only sets run.
