@@ -129,7 +129,7 @@ reset-x-rtl: $(SRAM_MODELS)
 	@echo "reset-x-rtl: $(words $(RESET_RTL)) RTL files from $(sort $(dir $(RESET_RTL)))"
 	$(call simulate,reset-x-rtl,$(RESET_WORK)/rtl,reset_x_tb,,reset x: outputs known)
 
-reset-x-netlist: $(SRAM_MODELS)
+reset-x-netlist: $(SRAM_MODELS) $(filter $(SYNTH_DIR)/neuro_tile.v,$(RESET_NETLIST))
 	@mkdir -p $(RESET_WORK)/netlist
 	@test -f "$(RESET_NETLIST)" || { echo "reset-x-netlist: FAIL, no netlist $(RESET_NETLIST)"; exit 1; }
 	@printf '%s\n' $(ALL_MODELS) $(RESET_NETLIST) tests/reset_x_tb.sv > $(RESET_WORK)/netlist/files.f

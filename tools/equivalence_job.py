@@ -83,12 +83,12 @@ def main():
         shutil.copyfile(path, os.path.join(inputs, name))
         liberty.append("'inputs/" + name + "'")
 
-    # An x in the reference may take any value only where the findings
-    # say the RTL leaves it open
+    # An x of the reference is a free value that the netlist must follow,
+    # never a don't-care, so the proof is as strict as the simulation
     kinds = open_findings(arguments.findings)
-    golden_x = "dont_care" if kinds else "free"
+    golden_x = "free"
     if kinds:
-        print("equivalence_job: reference findings " + " ".join(kinds) + ", so golden_x is dont_care")
+        print("equivalence_job: reference findings " + " ".join(kinds) + ", proved with golden_x free")
 
     with open(arguments.template) as template:
         job = template.read()
