@@ -34,8 +34,9 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 # Function first, then the flow through global placement and scan
 # stitching, its equivalence with the RTL, the early sign-off of the
 # placed layout, the floorplan and scan check, the shift simulation of
-# every chain and the four-state reset simulation of the RTL.
+# every chain and the four-state reset simulation of the RTL and the
+# synthesized netlist.
 ci: function pnr check-floorplan-fails placed-equiv pnr-early \
-    scan-shift scan-shift-fails reset-x-rtl reset-x-fails
+    scan-shift scan-shift-fails reset-x reset-x-fails
 
 test: ci
