@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# pnr.mk  Layout stages with laypnr, checks and picture
+# pnr.mk  Layout stages with laypnr, GDS, checks and pictures
 # ------------------------------------------------------------------
 
 # The content stamps and the SRAM run-time views come from tools.mk
@@ -17,6 +17,7 @@ PNR_SDC        ?= $(SYNTH_DIR)/neuro_tile.sdc
 PNR_SRAM_VIEWS ?= $(VIEWS_DIR)
 PNR_THREADS    := 4
 PNR_IMAGE      ?= $(PNR_DIR)/images/4_scan.png
+PNR_GDS        ?= build/neuro_tile.gds
 
 PNR_VIEWS      := $(foreach macro,$(SRAM_MACROS),$(PNR_SRAM_VIEWS)/$(macro).lef $(PNR_SRAM_VIEWS)/$(macro).lib)
 PNR_COMMON     := flow/config.tcl flow/setup.tcl $(PNR_SDC) $(PNR_VIEWS)
@@ -24,7 +25,7 @@ PNR_COMMON     := flow/config.tcl flow/setup.tcl $(PNR_SDC) $(PNR_VIEWS)
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_SRAM_VIEWS
 
 .PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-scan pnr-image pnr-early \
-        check-floorplan check-floorplan-fails
+        pnr-cts pnr-route pnr-gds pnr-route-image check-floorplan check-floorplan-fails
 
 pnr: pnr-scan check-floorplan
 
@@ -32,6 +33,9 @@ pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
 pnr-pdn:       $(PNR_DIR)/2_pdn.odb
 pnr-place:     $(PNR_DIR)/3_place.odb
 pnr-scan:      $(PNR_DIR)/4_scan.odb
+pnr-cts:       $(PNR_DIR)/5_cts.odb
+pnr-route:     $(PNR_DIR)/6_route.odb
+pnr-gds:       $(PNR_GDS)
 
 # ==================================================================
 # Stages
@@ -54,6 +58,8 @@ PNR_FLOORPLAN_INPUTS := $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(PN
 PNR_PDN_INPUTS       := $(PNR_COMMON) flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
 PNR_PLACE_INPUTS     := $(PNR_COMMON) flow/place.tcl $(PNR_DIR)/2_pdn.odb
 PNR_SCAN_INPUTS      := $(PNR_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/3_place.odb
+PNR_CTS_INPUTS       := $(PNR_COMMON) flow/cts.tcl flow/reports.tcl tools/hooks/cts_options.tcl $(PNR_DIR)/4_scan.odb
+PNR_ROUTE_INPUTS     := $(PNR_COMMON) flow/route.tcl flow/reports.tcl $(PNR_DIR)/5_cts.odb
 
 $(PNR_DIR)/stamps/1_floorplan: $(PNR_FLOORPLAN_INPUTS) FORCE
 	$(call write_stamp,$(PNR_FLOORPLAN_INPUTS),$(PNR_SETTINGS))
@@ -67,6 +73,12 @@ $(PNR_DIR)/stamps/3_place: $(PNR_PLACE_INPUTS) FORCE
 $(PNR_DIR)/stamps/4_scan: $(PNR_SCAN_INPUTS) FORCE
 	$(call write_stamp,$(PNR_SCAN_INPUTS),$(PNR_SETTINGS))
 
+$(PNR_DIR)/stamps/5_cts: $(PNR_CTS_INPUTS) FORCE
+	$(call write_stamp,$(PNR_CTS_INPUTS),$(PNR_SETTINGS))
+
+$(PNR_DIR)/stamps/6_route: $(PNR_ROUTE_INPUTS) FORCE
+	$(call write_stamp,$(PNR_ROUTE_INPUTS),$(PNR_SETTINGS))
+
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/1_floorplan
 	$(call pnr_stage,floorplan,1_floorplan)
 
@@ -78,6 +90,39 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/stamps/3_place
 
 $(PNR_DIR)/4_scan.odb: $(PNR_DIR)/stamps/4_scan
 	$(call pnr_stage,scan_stitch,4_scan)
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/stamps/5_cts
+	$(call pnr_stage,cts,5_cts)
+
+# The routing stage also writes the DEF that sign-off reads
+$(PNR_DIR)/6_route.odb: $(PNR_DIR)/stamps/6_route
+	$(call pnr_stage,route,6_route)
+
+$(PNR_DIR)/neuro_tile.def: $(PNR_DIR)/6_route.odb
+
+# ==================================================================
+# GDS
+# ==================================================================
+
+# KLayout streams the routed DEF and puts the layouts of the cells and
+# SRAMs in place of their LEF views.
+PNR_PLATFORM   := $(FLOW_HOME)/platforms/sky130hd
+GDS_TECH       := $(PNR_PLATFORM)/sky130hd.lyt
+GDS_LEF        := $(PNR_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PNR_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef \
+                  $(foreach macro,$(SRAM_MACROS),$(PNR_SRAM_VIEWS)/$(macro).lef)
+GDS_LAYOUTS    := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
+GDS_INPUTS     := flow/gds.py $(PNR_DIR)/neuro_tile.def $(GDS_TECH) $(GDS_LEF) $(GDS_LAYOUTS)
+
+$(PNR_DIR)/stamps/gds: $(GDS_INPUTS) FORCE
+	$(call write_stamp,$(GDS_INPUTS),$(PNR_GDS) $(shell klayout -v))
+
+$(PNR_GDS): $(PNR_DIR)/stamps/gds
+	@mkdir -p $(PNR_DIR)/logs
+	klayout -zz -r flow/gds.py \
+	    -rd def_file=$(PNR_DIR)/neuro_tile.def -rd gds_file=$@ -rd work_dir=$(PNR_DIR)/klayout \
+	    -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEF)" -rd cell_gds="$(GDS_LAYOUTS)" \
+	    > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	@! grep -m 5 '^Warning' $(PNR_DIR)/logs/gds.log || { echo "gds: KLayout warned while streaming"; exit 1; }
 
 # ==================================================================
 # Checks
@@ -117,3 +162,11 @@ $(PNR_IMAGE): $(PNR_DIR)/4_scan.odb flow/image.tcl
 	    || { tail -n 20 $(PNR_DIR)/logs/image.log; exit 1; }
 
 pnr-image: $(PNR_IMAGE)
+
+$(PNR_DIR)/images/6_route.png: $(PNR_DIR)/6_route.odb flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/neuro_tile.def IMAGE_FILE=$@ \
+	    openroad -no_init -exit flow/image.tcl > $(PNR_DIR)/logs/route_image.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/route_image.log; exit 1; }
+
+pnr-route-image: $(PNR_DIR)/images/6_route.png
