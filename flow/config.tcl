@@ -56,10 +56,10 @@ set dont_use {
 # Timing
 # ==================================================================
 
-# The layout is repaired at the 79 MHz period, so the ECO revision
-# starts from placed logic that already aims at it. Reports cover
-# both periods.
-set repair_period  12.658
+# The base is repaired at its own period, and the 79 MHz revision is
+# reached later by an ECO on the routed base. Reports cover both
+# periods.
+set repair_period  13.157
 set report_periods {13.157 12.658}
 set tile_mode      func
 
@@ -86,7 +86,9 @@ set sram_top_offset 0.8
 # Macro columns from west to east. Macros are listed from north to
 # south with their orientation. MX turns port 1 (dout1) to the south
 # face, R0 keeps it on the north face, so the pairs below face each
-# other across the shared read channels.
+# other across the shared read channels. The channel between
+# accum_ram1 and accum_ram2 holds the write ports of both banks and
+# gets the whole spare height of the centre column.
 set macro_columns {
     west {
         align  east
@@ -96,7 +98,7 @@ set macro_columns {
     centre {
         align  centre
         macros {accum_ram0 MX accum_ram1 R0 accum_ram2 MX accum_ram3 R0}
-        weight {0 1 1 1 0}
+        weight {0 0 1 0 0}
     }
     east {
         align  west
@@ -171,6 +173,44 @@ set met5_pitch  27.20
 set place_density  0.30
 set mouth_blockage 30.0
 
+# Cell density caps, in percent, set before the clock tree. In a
+# channel where the write ports of two SRAMs face each other, the
+# placer otherwise puts both banks' update logic, and every input of
+# that logic then enters the channel through its mouths. Beside the
+# west and east faces of each macro it lines cells up in a narrow
+# band whose wires crowd met2 at the channel mouths.
+set write_channel_density 5
+set face_strip_width      30.0
+set face_strip_density    30
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+set clock_buffers {
+    sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16
+}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew    0.15
+
+# Rows between the core's north edge and each clock's root buffer
+set root_buffer_depth 2
+
+# Hold slack kept at the fast corner after the clock tree. Global
+# routes read hold up to 0.2 ns worse than the placement estimates,
+# and the route stage repairs only what then fails.
+set hold_margin 0.20
+
+# Share of each slew and capacitance limit, in percent, that repair
+# keeps in hand, and the longest wire it leaves without a buffer.
+# Sign-off extracts more load than the estimates. A net that crossed
+# the centre column in a channel, 1.1 mm of met2 and met3 from one
+# inv_16, met the limit here and reached 0.59 ns at sign-off.
+set limit_margin    20
+set max_wire_length 600
+
 # ==================================================================
 # Routing
 # ==================================================================
@@ -179,13 +219,32 @@ set signal_layers met1-met5
 set clock_layers  met3-met5
 
 # Share of each layer held back from global routing; the placement
-# stage uses it for its congestion estimate too
+# stage uses it for its congestion estimate too. The rows hold about
+# a tenth of their area in cells, so pin access takes little of met1
+# and met2. Holding back 0.45 and 0.35 there left the channel mouths
+# between stacked SRAMs without enough horizontal tracks, and 0.20 on
+# met2 still left a few vertical edges over at their corners.
 set layer_adjustments {
-    met1 0.45
-    met2 0.35
+    met1 0.20
+    met2 0.15
     met3 0.10
     met4 0.10
     met5 0.10
+}
+
+# Antenna ratios are repaired to this many percent below the limit
+set diode_cell     sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# The router gives up after this many iterations, with the violations
+# left in its report
+set route_iterations 64
+
+set fill_cells {
+    sky130_fd_sc_hd__fill_1
+    sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_8
 }
 
 # ==================================================================

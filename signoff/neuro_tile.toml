@@ -5,10 +5,15 @@
 include = "signoff/neuro_tile.limits.toml"
 design  = "design.json"
 
+# A layout built elsewhere is judged with -D pnr_dir=... -D gds_file=...
+[vars]
+pnr_dir  = "build/pnr"
+gds_file = "build/neuro_tile.gds"
+
 [files]
 synth = "build/synth/neuro_tile.v"
-def   = "build/pnr/neuro_tile.def"
-gds   = "build/neuro_tile.gds"
+def   = "$pnr_dir/neuro_tile.def"
+gds   = "$gds_file"
 
 # ==================================================================
 # Modes
@@ -113,5 +118,44 @@ reason = "Scan flops are swapped in after the floorplan and stitched after globa
 # Power
 # ==================================================================
 
-# The feed points of the chip grid ([power] sources) are added with
-# the floorplan's power grid.
+# The chip grid joins the tile on its met5 straps, one feed point per
+# rail every 500 um along the northernmost and southernmost strap of
+# each net, six on each edge.
+[power]
+sources.VPWR = [
+    ["met5",  200.00,  2050.88],
+    ["met5",  700.00,  2050.88],
+    ["met5", 1200.00,  2050.88],
+    ["met5", 1700.00,  2050.88],
+    ["met5", 2200.00,  2050.88],
+    ["met5", 2700.00,  2050.88],
+    ["met5",  200.00,    38.08],
+    ["met5",  700.00,    38.08],
+    ["met5", 1200.00,    38.08],
+    ["met5", 1700.00,    38.08],
+    ["met5", 2200.00,    38.08],
+    ["met5", 2700.00,    38.08],
+]
+sources.VGND = [
+    ["met5",  200.00,  2037.28],
+    ["met5",  700.00,  2037.28],
+    ["met5", 1200.00,  2037.28],
+    ["met5", 1700.00,  2037.28],
+    ["met5", 2200.00,  2037.28],
+    ["met5", 2700.00,  2037.28],
+    ["met5",  200.00,    24.48],
+    ["met5",  700.00,    24.48],
+    ["met5", 1200.00,    24.48],
+    ["met5", 1700.00,    24.48],
+    ["met5", 2200.00,    24.48],
+    ["met5", 2700.00,    24.48],
+]
+
+# ==================================================================
+# Coverage
+# ==================================================================
+
+[[coverage.exclude]]
+module = "nt_ring_stage"
+text   = ["default: ;"]
+reason = "byte_count is set to 1 by a command header and consuming ends at byte 3 of a read or byte 7 of a write, so the count is never 0 while a byte is consumed"

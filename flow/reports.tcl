@@ -1,0 +1,99 @@
+# ------------------------------------------------------------------
+# reports.tcl  Clock and timing reports after the clock tree
+# ------------------------------------------------------------------
+
+# Arrival of the rising clock edge at a pin, midway between early
+# and late, at one corner; "" where the pin sees no such edge
+proc clock_arrival {clock_name pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Register latency of each clock at each corner, and the SRAM clock
+# pins against the mean of the registers
+proc report_clock_arrivals {file_name} {
+    set report [open $file_name w]
+    puts $report [format "%-10s %-6s %7s %7s %7s %7s" clock corner min mean max spread]
+    set sram_rows {}
+    foreach clock_name {clk ring_clk} {
+        set pins {}
+        foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+            set inst [$pin instance]
+            if {[get_property $inst is_macro] || [string match *sdlclkp* [get_property $inst ref_name]]} {
+                continue
+            }
+            lappend pins $pin
+        }
+        foreach corner {slow fast} {
+            set times {}
+            foreach pin $pins {
+                set time [clock_arrival $clock_name $pin $corner]
+                if {$time ne ""} {
+                    lappend times $time
+                }
+            }
+            set low  [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts $report [format "%-10s %-6s %7.3f %7.3f %7.3f %7.3f" $clock_name $corner $low $mean $high [expr {$high - $low}]]
+            if {$clock_name ne "clk"} {
+                continue
+            }
+            foreach inst [$::block getInsts] {
+                if {![[$inst getMaster] isBlock]} {
+                    continue
+                }
+                foreach pin [get_pins [$inst getName]/clk*] {
+                    set time [clock_arrival clk $pin $corner]
+                    lappend sram_rows [format "%-44s %-6s %7.3f %+7.3f" [get_full_name $pin] $corner $time [expr {$time - $mean}]]
+                }
+            }
+        }
+    }
+    puts $report ""
+    puts $report [format "%-44s %-6s %7s %7s" "SRAM clock pin" corner arrival "to mean"]
+    puts $report [join [lsort $sram_rows] "\n"]
+    close $report
+}
+
+# Setup and hold at both corners for each reported period, with the
+# worst path of each group of registers. The constraints are read
+# again at the repair period afterwards.
+proc report_stage_timing {stage parasitics} {
+    set reports $::pnr_dir/reports
+    set summary [open $reports/${stage}_timing_summary.rpt w]
+    puts $summary [format "%-8s %-6s %9s %10s %9s %10s" period corner "setup" "setup tns" "hold" "hold tns"]
+    set groups {}
+    foreach period $::report_periods {
+        set ::CLK_PERIOD $period
+        read_sdc $::sdc_file
+        {*}$parasitics
+        foreach corner {slow fast} {
+            puts $summary [format "%-8s %-6s %9.3f %10.3f %9.3f %10.3f" $period $corner \
+                [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+                [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+        }
+        set timing_report $reports/${stage}_timing_$period.rpt
+        report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 \
+            -fields {slew cap fanout} > $timing_report
+        report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 \
+            -fields {slew cap fanout} >> $timing_report
+        dict for {group pattern} $::path_reports {
+            set data  [get_pins $pattern/D]
+            set worst [lindex [find_timing_paths -to $data -path_delay max -corner slow -sort_by_slack] 0]
+            lappend groups [format "%-8s %-18s %9.3f  %s" $period $group [get_property $worst slack] \
+                [get_full_name [get_property $worst endpoint]]]
+        }
+    }
+    puts $summary ""
+    puts $summary [format "%-8s %-18s %9s  %s" period group slack endpoint]
+    puts $summary [join $groups "\n"]
+    close $summary
+
+    set ::CLK_PERIOD $::repair_period
+    read_sdc $::sdc_file
+    {*}$parasitics
+}
