@@ -180,8 +180,8 @@ set mouth_blockage 30.0
 # west and east faces of each macro it lines cells up in a narrow
 # band whose wires crowd met2 at the channel mouths.
 set write_channel_density 5
-set face_strip_width      30.0
-set face_strip_density    30
+set face_strip_width      40.0
+set face_strip_density    20
 
 # ==================================================================
 # Clock tree
@@ -225,8 +225,8 @@ set clock_layers  met3-met5
 # between stacked SRAMs without enough horizontal tracks, and 0.20 on
 # met2 still left a few vertical edges over at their corners.
 set layer_adjustments {
-    met1 0.20
-    met2 0.15
+    met1 0.15
+    met2 0.10
     met3 0.10
     met4 0.10
     met5 0.10
