@@ -9,7 +9,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG := signoff/neuro_tile.toml
 CI_DIR         := build/ci
 
-.PHONY: all test function placed-equiv ci
+.PHONY: all test function placed-equiv ci signoff
 
 all: pnr
 
@@ -40,3 +40,14 @@ ci: function pnr check-floorplan-fails placed-equiv pnr-early \
     scan-shift scan-shift-fails reset-x reset-x-fails
 
 test: ci
+
+# ==================================================================
+# Sign-off
+# ==================================================================
+
+# Every stage to GDS, the project's own checks on the routed layout,
+# then the whole sign-off run
+signoff: pnr-gds check-floorplan
+	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/6_route.v
+	$(MAKE) reset-x
+	signoff run $(SIGNOFF_CONFIG)
