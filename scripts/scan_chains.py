@@ -11,7 +11,7 @@ CELL_PREFIX = "sky130_fd_sc_hd__"
 
 # Cells that pass a scan bit or a clock through unchanged or inverted
 BUFFER_CELL = re.compile(r"(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s?)_\d+$")
-INVERTER_CELL = re.compile(r"(inv|clkinv|clkinvlp)_\d+$")
+INVERTER_CELL = re.compile(r"(inv|bufinv|clkinv|clkinvlp)_\d+$")
 CLOCK_GATE_CELL = re.compile(r"(sdlclkp|dlclkp)_\d+$")
 SCAN_FLOP_CELL = re.compile(r"(sdf|sedf)\w*_\d+$")
 
