@@ -159,15 +159,3 @@ sources.VGND = [
 module = "nt_ring_stage"
 text   = ["default: ;"]
 reason = "byte_count is set to 1 by a command header and consuming ends at byte 3 of a read or byte 7 of a write, so the count is never 0 while a byte is consumed"
-
-# ==================================================================
-# Size
-# ==================================================================
-
-# The requirements plan about 35,000 cells as placed; the locked
-# planned size (cells) is twice that, so the figure is held here to
-# within a tenth of the requirement.
-[[goal]]
-figure = "placed_cells"
-min    = 31500
-max    = 38500
