@@ -122,6 +122,9 @@ reason = "Scan flops are swapped in after the floorplan and stitched after globa
 # rail every 500 um along the northernmost and southernmost strap of
 # each net, six on each edge.
 [power]
+# The workload loads its memories with a fast ring clock, which the
+# power run may not use, so it runs the ring at its 50 ns period.
+workload = "test=workload +ring_period_ns=50"
 sources.VPWR = [
     ["met5",  200.00,  2050.88],
     ["met5",  700.00,  2050.88],

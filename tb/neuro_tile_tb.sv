@@ -97,6 +97,9 @@ module neuro_tile_tb;
     case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
     if (test_name == "ring" || test_name == "ring_reset" || test_name == "core_reset")
       ring_period = RING_PERIOD_NS;
+    // the power run keeps the ring at its own period
+    if ($value$plusargs("ring_period_ns=%f", ring_period))
+      ;
     $display("run %s, core clock %0.3f ns, ring clock %0.1f ns", case_name, core_period,
              ring_period);
     script_load({"tests/cases/", case_name, ".hex"});
