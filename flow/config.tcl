@@ -41,6 +41,9 @@ foreach sram $sram_masters {
     dict lappend liberty_files fast $sram_views/$sram.lib
 }
 
+set tie_cell       sky130_fd_sc_hd__conb_1
+set tie_separation 5.0
+
 set site_name    unithd
 set tap_master   sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14.0
@@ -88,7 +91,9 @@ set sram_top_offset 0.8
 # face, R0 keeps it on the north face, so the pairs below face each
 # other across the shared read channels. The channel between
 # accum_ram1 and accum_ram2 holds the write ports of both banks and
-# gets the whole spare height of the centre column.
+# gets half the spare height of the centre column. The read channels
+# share the other half, since their horizontal tracks overflowed at
+# the 60 um minimum.
 set macro_columns {
     west {
         align  east
@@ -98,7 +103,7 @@ set macro_columns {
     centre {
         align  centre
         macros {accum_ram0 MX accum_ram1 R0 accum_ram2 MX accum_ram3 R0}
-        weight {0 0 1 0 0}
+        weight {0 1 2 1 0}
     }
     east {
         align  west

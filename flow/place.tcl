@@ -46,6 +46,18 @@ if {$mouth_blockage > 0} {
 # ==================================================================
 
 global_placement -timing_driven -skip_io -density $place_density
+
+# ==================================================================
+# Tie cells
+# ==================================================================
+
+# Synthesis shares one tie cell among loads all over the tile, and the
+# long net breaks the slew limit. Each load gets its own tie cell
+# beside it, legalized with the rest after scan stitching.
+set tie_library [get_name [get_property [lindex [get_lib_cells */$tie_cell] 0] library]]
+repair_tie_fanout -separation $tie_separation $tie_library/$tie_cell/HI
+repair_tie_fanout -separation $tie_separation $tie_library/$tie_cell/LO
+global_connect
 report_design_area
 
 write_stage 3_place
