@@ -38,6 +38,7 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 # synthesized netlist.
 ci: function pnr check-floorplan-fails placed-equiv pnr-early \
     scan-shift scan-shift-fails reset-x reset-x-fails
+	@echo "ci: $(words $^) passed, 0 failed"
 
 test: ci
 
