@@ -18,7 +18,7 @@ all: pnr
 # ==================================================================
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # ==================================================================
 # Placed netlist against the RTL
