@@ -14,7 +14,7 @@ CI_DIR         := build/ci
 all: pnr
 
 # ==================================================================
-# Function: lock, design, testbench and mutants
+# Function: lock, design, testbench, coverage and mutants
 # ==================================================================
 
 function:
