@@ -25,7 +25,7 @@ PNR_COMMON     := flow/config.tcl flow/setup.tcl $(PNR_SDC) $(PNR_VIEWS)
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_SRAM_VIEWS
 
 .PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-scan pnr-image pnr-early \
-        pnr-cts pnr-route pnr-gds pnr-route-image check-floorplan check-floorplan-fails
+        pnr-cts pnr-route pnr-fix pnr-gds pnr-route-image check-floorplan check-floorplan-fails
 
 pnr: pnr-scan check-floorplan
 
@@ -35,6 +35,7 @@ pnr-place:     $(PNR_DIR)/3_place.odb
 pnr-scan:      $(PNR_DIR)/4_scan.odb
 pnr-cts:       $(PNR_DIR)/5_cts.odb
 pnr-route:     $(PNR_DIR)/6_route.odb
+pnr-fix:       $(PNR_DIR)/7_fix.odb
 pnr-gds:       $(PNR_GDS)
 
 # ==================================================================
@@ -60,6 +61,7 @@ PNR_PLACE_INPUTS     := $(PNR_COMMON) flow/place.tcl $(PNR_DIR)/2_pdn.odb
 PNR_SCAN_INPUTS      := $(PNR_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/3_place.odb
 PNR_CTS_INPUTS       := $(PNR_COMMON) flow/cts.tcl flow/reports.tcl tools/hooks/cts_options.tcl $(PNR_DIR)/4_scan.odb
 PNR_ROUTE_INPUTS     := $(PNR_COMMON) flow/route.tcl flow/reports.tcl $(PNR_DIR)/5_cts.odb
+PNR_FIX_INPUTS       := $(PNR_COMMON) flow/fix.tcl flow/antenna.tcl flow/reports.tcl $(PNR_DIR)/6_route.odb
 
 $(PNR_DIR)/stamps/1_floorplan: $(PNR_FLOORPLAN_INPUTS) FORCE
 	$(call write_stamp,$(PNR_FLOORPLAN_INPUTS),$(PNR_SETTINGS))
@@ -79,6 +81,9 @@ $(PNR_DIR)/stamps/5_cts: $(PNR_CTS_INPUTS) FORCE
 $(PNR_DIR)/stamps/6_route: $(PNR_ROUTE_INPUTS) FORCE
 	$(call write_stamp,$(PNR_ROUTE_INPUTS),$(PNR_SETTINGS))
 
+$(PNR_DIR)/stamps/7_fix: $(PNR_FIX_INPUTS) FORCE
+	$(call write_stamp,$(PNR_FIX_INPUTS),$(PNR_SETTINGS) $(shell openroad -version))
+
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/1_floorplan
 	$(call pnr_stage,floorplan,1_floorplan)
 
@@ -94,11 +99,30 @@ $(PNR_DIR)/4_scan.odb: $(PNR_DIR)/stamps/4_scan
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/stamps/5_cts
 	$(call pnr_stage,cts,5_cts)
 
-# The routing stage also writes the DEF that sign-off reads
 $(PNR_DIR)/6_route.odb: $(PNR_DIR)/stamps/6_route
 	$(call pnr_stage,route,6_route)
 
-$(PNR_DIR)/neuro_tile.def: $(PNR_DIR)/6_route.odb
+# $(call pnr_antenna,stage,options): OpenROAD's antenna check of a
+# stage's DEF, the one that sign-off runs. laypnr's check credits a
+# driver's diffusion to a gate that only a higher layer joins to it,
+# which OpenROAD's does not.
+define pnr_antenna
+	ANTENNA_DEF=$(PNR_DIR)/$(1).def ANTENNA_LIST=$(PNR_DIR)/reports/$(1)_antenna_near.tsv $(2) \
+	    openroad -no_init -exit flow/antenna.tcl > $(PNR_DIR)/logs/$(1)_antenna.log 2>&1
+endef
+
+# The fix stage repairs what OpenROAD's check lists near the limits
+# of the routed layout, and writes the DEF that sign-off reads. A
+# violation left in its result removes the database, so that the
+# stage runs again.
+$(PNR_DIR)/7_fix.odb: $(PNR_DIR)/stamps/7_fix
+	@mkdir -p $(PNR_DIR)/logs
+	$(call pnr_antenna,6_route,) || { tail -n 20 $(PNR_DIR)/logs/6_route_antenna.log; exit 1; }
+	$(call pnr_stage,fix,7_fix)
+	$(call pnr_antenna,7_fix,ANTENNA_STRICT=1) || { tail -n 20 $(PNR_DIR)/logs/7_fix_antenna.log; rm -f $@; exit 1; }
+	@grep "^antenna:" $(PNR_DIR)/logs/7_fix_antenna.log
+
+$(PNR_DIR)/neuro_tile.def: $(PNR_DIR)/7_fix.odb
 
 # ==================================================================
 # GDS
@@ -163,10 +187,10 @@ $(PNR_IMAGE): $(PNR_DIR)/4_scan.odb flow/image.tcl
 
 pnr-image: $(PNR_IMAGE)
 
-$(PNR_DIR)/images/6_route.png: $(PNR_DIR)/6_route.odb flow/image.tcl
+$(PNR_DIR)/images/7_fix.png: $(PNR_DIR)/7_fix.odb flow/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/neuro_tile.def IMAGE_FILE=$@ \
 	    openroad -no_init -exit flow/image.tcl > $(PNR_DIR)/logs/route_image.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/logs/route_image.log; exit 1; }
 
-pnr-route-image: $(PNR_DIR)/images/6_route.png
+pnr-route-image: $(PNR_DIR)/images/7_fix.png
