@@ -793,8 +793,12 @@ Total                                           3%         48 mV
 ==============================================  =========  ===========
 
 The tile's IR-drop check is fed at the points where the chip grid joins the
-tile, which are given in the tile's sign-off configuration, and it holds the
-tile to its 2% share.
+tile. They are taken as six points per rail, 500 um apart, on the
+northernmost and southernmost met5 strap of each net, where the chip's
+vertical straps are expected to cross the tile's north and south edges. The
+sign-off configuration lists them. The sign-off check holds the tile to the
+whole 3%, because a locked limit cannot be set again, so the run records
+compare its figure with the tile's 2% share.
 
 12. ECO revision
 ================
