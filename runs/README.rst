@@ -66,3 +66,43 @@ yet committed names the commit that first held them.
      - n/a
      - depths 8 to 32
      - Record 4
+   * - 5
+     - ``63a6f82``
+     - GDS
+     - +1.93
+     - 0
+     - +0.14
+     - 0
+     - 0 (router)
+     - 41,544 cells
+     - Record 5
+   * - 6A
+     - ``63a6f82``
+     - sign-off
+     - +1.93
+     - 0
+     - +0.14
+     - 0
+     - 2 (npc.2)
+     - 41,535 cells
+     - Record 6
+   * - 6B
+     - ``4d999a7``
+     - sign-off
+     - +2.40
+     - 0
+     - +0.14
+     - 0
+     - 6 (npc.2)
+     - 41,461 cells
+     - Record 6
+   * - 7
+     - ``b312ebc``
+     - sign-off
+     - +2.40
+     - 0
+     - +0.14
+     - 0
+     - 0
+     - 41,574 cells
+     - Record 7
