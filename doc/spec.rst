@@ -43,9 +43,9 @@ Sweep           At most 279 cycles from the barrier's west handshake to its
 Spike latency   9 edges from accumulator read to ``east_valid``
 Core clock      76 MHz base, 79 MHz after ECO, at ss, 1.60 V, 100 C
 Ring clock      20 MHz, asynchronous to the core clock
-Size            23,801 cells after synthesis and 34,828 after placement at
-                depth 24 (Record 4), 9 SRAM macros, core 2.876 x 2.051 mm
-                (Record 2)
+Size            23,673 cells after synthesis, 30,934 after placement and
+                41,574 routed at depth 24 (Record 7), 9 SRAM macros, core
+                2.888 x 2.056 mm (Record 7)
 ==============  ============================================================
 
 Two revisions are delivered. The 76 MHz revision goes to the first tapeout.
@@ -132,6 +132,9 @@ Figure                                     Cells       Record
 =========================================  ==========  ========
 Tile after synthesis, depth 24             23,801      Record 4
 Tile after placement repair, depth 24      34,828      Record 4
+Tile after synthesis, frozen RTL           23,673      Record 7
+Tile after placement, final flow           30,934      Record 7
+Tile routed, final flow                    41,574      Record 7
 ``nt_integrate``, first RTL at depth 16    14,538      Record 1
 ``nt_sweep``, first RTL at depth 16        8,936       Record 1
 Ring stage and handshake, first RTL        about 720   Record 1
@@ -541,7 +544,10 @@ Depth  Updates per cycle  Cells, synthesized  Cells, placed  Sweep cycles
 All depths measured meet the rate of 2.5 updates per cycle. Among them the
 depth is set to 24, whose placed count comes nearest the planned 35,000
 cells (172 cells away, against 326 at depth 32). The two placed counts
-differ by less than placement repair moves them between runs. At the next
+differ by less than placement repair moves them between runs. With the
+final flow (a tie cell for each load, repair at the base period) the placed
+count at depth 24 fell to 30,934 (Record 7), so the planned 35,000 is missed
+and listed as an open item. At the next
 lower depth, 16, the rate is 3.69. The rate stays well above 2.5 even at depth 8, because each
 queue takes up to four entries in a cycle and its head leaves in every
 cycle, so the queues rarely fill on random traffic. Between depths 24 and 32
