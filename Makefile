@@ -49,6 +49,6 @@ test: ci
 # Every stage to GDS, the project's own checks on the routed layout,
 # then the whole sign-off run
 signoff: pnr-gds check-floorplan
-	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/6_route.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/7_fix.v
 	$(MAKE) reset-x
 	signoff run $(SIGNOFF_CONFIG)
