@@ -8,8 +8,11 @@ Record 7: Post-route fix and base sign-off
 The layout flow of commit ``b312ebc`` was run from synthesis to GDS on the
 RTL of commit ``7e77b0f``, with the new post-route fix stage (7_fix), and the
 whole sign-off command judged it with ``--record``. The layout was built in
-a working build folder with the same make rules as ``make signoff``; a run of
-``make signoff`` from a clean checkout has not been made.
+a working build folder with the same make rules as ``make signoff``.
+``make signoff`` was then run from a clean checkout of commit ``401fc7a``: it
+rebuilt every stage to GDS, passed the floorplan and scan check, the scan
+shift and reset simulations, and ended in SIGNOFF PASS with 30 checks
+passed, the record check against ``runs/signoff.csv`` among them.
 
 2. Fix stage
 ============
