@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# checks.mk  Scan shift and reset checks in poppy
+# checks.mk  Scan shift, reset and ring checks in poppy
 # ------------------------------------------------------------------
 
 # The kit paths, the RTL list and the thread count come from tools.mk
@@ -25,7 +25,12 @@ RESET_RTL      ?= $(RTL)
 RESET_NETLIST  ?= $(SYNTH_DIR)/neuro_tile.v
 RESET_WORK     ?= $(CHECKS_DIR)/reset_x
 
-.PHONY: scan-shift scan-shift-fails reset-x reset-x-rtl reset-x-netlist reset-x-fails
+RING_PAIR_RTL  ?= $(RTL)
+RING_PAIR_WORK ?= $(CHECKS_DIR)/ring_pair
+RING_TILES     ?= 2
+
+.PHONY: scan-shift scan-shift-fails reset-x reset-x-rtl reset-x-netlist reset-x-fails \
+        ring-pair ring-pair-fails
 
 # ==================================================================
 # Simulation models
@@ -155,3 +160,38 @@ reset-x-fails: $(SRAM_MODELS)
 	@grep -q '^east_valid unknown in' $(RESET_FAULT_DIR)/rtl/sim.log \
 	    || { echo "reset-x-fails: FAIL, east_valid was not reported"; exit 1; }
 	@echo "reset-x-fails: PASS, reset-x-rtl failed on east_valid without its reset"
+
+# ==================================================================
+# Two tiles on the ring
+# ==================================================================
+
+# The bench is the ring master of RING_TILES tiles in series (2, or 3
+# for a tile that forwards both ways). A response from the first tile
+# must pass the others unchanged, which a bench with one tile cannot see.
+ring-pair: $(SRAM_MODELS)
+	@mkdir -p $(RING_PAIR_WORK)
+	@test -n "$(RING_PAIR_RTL)" || { echo "ring-pair: FAIL, no RTL"; exit 1; }
+	@printf '%s\n' $(ALL_MODELS) $(RING_PAIR_RTL) tests/ring_pair_tb.sv > $(RING_PAIR_WORK)/files.f
+	@echo "ring-pair: $(RING_TILES) tiles, $(words $(RING_PAIR_RTL)) RTL files from $(sort $(dir $(RING_PAIR_RTL)))"
+	$(call simulate,ring-pair,$(RING_PAIR_WORK),ring_pair_tb,-G TILES=$(RING_TILES),ring pair: all)
+
+# A copy of the ring stage that takes a RESPONSE for a command must
+# fail. The first tile's response then reaches the second tile with
+# hop count 0, which consumes it and answers BAD_OPCODE instead.
+RING_FAULT_DIR := $(CHECKS_DIR)/ring_pair_fault
+RING_FAULT_RTL  = $(addprefix $(RING_FAULT_DIR)/rtl/,$(notdir $(RTL)))
+
+ring-pair-fails: $(SRAM_MODELS)
+	@rm -rf $(RING_FAULT_DIR)
+	@mkdir -p $(RING_FAULT_DIR)/rtl
+	@cp $(RTL) $(RING_FAULT_DIR)/rtl/
+	@sed -i "s/header_response *= *header_opcode *== *OPCODE_RESPONSE *;/header_response = 1'b0;/" \
+	    $(RING_FAULT_DIR)/rtl/nt_ring_stage.v
+	@test "$$(diff rtl/nt_ring_stage.v $(RING_FAULT_DIR)/rtl/nt_ring_stage.v | grep -c '^<')" = 1 \
+	    || { echo "ring-pair-fails: FAIL, no single RESPONSE opcode test to remove"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ring-pair \
+	    RING_PAIR_RTL="$(RING_FAULT_RTL)" RING_PAIR_WORK=$(RING_FAULT_DIR); \
+	then echo "ring-pair-fails: FAIL, the ring stage without the RESPONSE exemption passed"; exit 1; fi
+	@grep -q '^tile 0 write TILE_ID  *FAIL' $(RING_FAULT_DIR)/sim.log \
+	    || { echo "ring-pair-fails: FAIL, the lost response of tile 0 was not reported"; exit 1; }
+	@echo "ring-pair-fails: PASS, ring-pair failed on the ring stage without the RESPONSE exemption"
