@@ -34,10 +34,10 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 # Function first, then the flow through global placement and scan
 # stitching, its equivalence with the RTL, the early sign-off of the
 # placed layout, the floorplan and scan check, the shift simulation of
-# every chain and the four-state reset simulation of the RTL and the
-# synthesized netlist.
+# every chain, the four-state reset simulation of the RTL and the
+# synthesized netlist, and two tiles in series on the ring.
 ci: function pnr check-floorplan-fails placed-equiv pnr-early \
-    scan-shift scan-shift-fails reset-x reset-x-fails
+    scan-shift scan-shift-fails reset-x reset-x-fails ring-pair ring-pair-fails
 	@echo "ci: $(words $^) passed, 0 failed"
 
 test: ci
@@ -51,4 +51,5 @@ test: ci
 signoff: pnr-gds check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/7_fix.v
 	$(MAKE) reset-x
+	$(MAKE) ring-pair
 	signoff run $(SIGNOFF_CONFIG)

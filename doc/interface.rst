@@ -169,7 +169,7 @@ Code    Name         Meaning
 0x01    BUSY         Access refused by the rules of section 5.3, nothing changed
 0x02    RESET        Core domain in reset (section 6.1)
 0x03    BAD_ADDRESS  Target above 10, or address beyond the target's words
-0x04    BAD_OPCODE   Opcode other than 1 or 2 in a consumed packet
+0x04    BAD_OPCODE   Opcode other than 1, 2 or 3 in a consumed packet
 ======  ===========  ==========================================================
 
 The ring stage gives BAD_OPCODE whatever the state of the core. For a WRITE
@@ -273,10 +273,12 @@ behind it is in reset. The ports during each reset are given below.
 ==================  ===============================  ===============================
 Port                Core reset alone                 Ring reset alone
 ==================  ===============================  ===============================
-``west_ready``      Low at once, and until run is    Unchanged
-                    set again
-``east_valid``,     Cleared to 0 at once, a packet   Unchanged
-``east_data``       being presented is lost
+``west_ready``      Low from the second rising       Unchanged
+                    edge of ``clk`` after ``rst_n``
+                    falls, and until run is set
+                    again
+``east_valid``,     Cleared to 0 from that edge, a   Unchanged
+``east_data``       packet being presented is lost
 ``ring_out_valid``  Forwarding and responses go on   Low at once
 ``ring_in_*``       Taken as usual                   Dropped
 ==================  ===============================  ===============================
@@ -284,8 +286,11 @@ Port                Core reset alone                 Ring reset alone
 6.1 Core reset alone
 --------------------
 
-The core domain leaves reset at the second rising edge of ``clk`` after
-``rst_n`` rises. The reset clears CONTROL, TILE_ID, TIME_STEP, ERRORS and the
+The core domain enters reset at the second rising edge of ``clk`` after
+``rst_n`` falls and leaves it at the second rising edge after ``rst_n``
+rises, so ``rst_n`` must be low for at least three rising edges of a running
+``clk``. An SRAM access latched before the reset takes effect completes, and
+none is latched after it. The reset clears CONTROL, TILE_ID, TIME_STEP, ERRORS and the
 profile table, and empties the input buffer, the FIFO, the pipelines, the
 egress queue and the pending vector. The contents of the nine SRAMs and the
 state of the ring stage survive.
