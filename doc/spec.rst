@@ -290,8 +290,12 @@ Edge   Stage
 
 The decay product is subtracted in carry-save form. Its two rows are shifted
 down by 12 bits, and the carry out of the bits shifted away is added as a
-bit of its own, so the shifted product is exact. The threshold compare does
-not wait for the saturation of v'. It takes the sign of the unsaturated v
+bit of its own, so the shifted product is exact. The rounding of a positive
+value adds one more bit, set when the low 12 bits of the product are not all
+0. It is formed at stage 3 from u or v and the decay alone, since those bits
+are 0 exactly when the trailing zeros of the value and of the decay number
+12 or more, and it takes the free bit 0 of the first carry row at stage 4.
+The threshold compare does not wait for the saturation of v'. It takes the sign of the unsaturated v
 sum minus the threshold, which gives the result of comparing v', because a
 threshold of 8191 or less lies inside the saturation range and a threshold
 with bit 13 set never fires. The adders of stages 5 and 6 are prefix adders
@@ -457,13 +461,20 @@ In the sweep each compartment is updated as follows, where input is the
 accumulator sum of the slot read, ``>>>`` is an arithmetic right shift and
 sat14 clamps to [-8192, 8191]::
 
-   u'    = sat14(u - ((u * du) >>> 12) + input)
-   v'    = sat14(v - ((v * dv) >>> 12) + u' + bias)
+   u'    = sat14(u - loss(u, du) + input)
+   v'    = sat14(v - loss(v, dv) + u' + bias)
    spike = (v' >= threshold)
    if spike: v' = 0
 
-The arithmetic shift rounds toward minus infinity, so a negative value loses
-one more unit than a positive value of the same size. The sum for u' is
+   loss(x, d) = (x * d) >>> 12            for x <= 0
+   loss(x, d) = (x * d + 4095) >>> 12     for x > 0
+
+The loss is rounded away from zero for both signs, so a compartment with a
+decay other than 0 and no input or bias returns to 0. With plain truncation
+a small positive current would lose nothing (9 x 410 >>> 12 is 0) and could
+drive the voltage to the threshold again and again without input. The loss
+never exceeds the magnitude of x, because d is below 4096, and a decay of 0
+holds the value. The sum for u' is
 formed in 17 bits and the sum for v' in 16 bits, wide enough not to wrap
 before the saturation. The compare takes v' as signed and the threshold as
 unsigned, so a threshold above 8191 never fires and a threshold of 0 fires
@@ -478,8 +489,16 @@ the testbench.
 =========================================  ==================================
 Case                                       Result
 =========================================  ==================================
-u = 1000, du = 410, input = 0              u' = 1000 - 100 = 900
+u = 1000, du = 410, input = 0              u' = 1000 - 101 = 899
 u = -1000, du = 410, input = 0             u' = -1000 + 101 = -899
+u = 9, du = 410, input = 0                 u' = 9 - 1 = 8
+u = -9, du = 410, input = 0                u' = -9 + 1 = -8
+u = 4096, du = 4095, input = 0             u' = 4096 - 4095 = 1
+u = 1, du = 4095, input = 0                u' = 0
+u = 5, du = 0, input = 0                   u' = 5
+du = 410, dv = 41, bias = 0, threshold     One spike, in sweep 8; u is 0
+500, input 100 in sweep 1 and 0 after      from sweep 28 and v from sweep
+                                           189 on
 v = 8000, dv = 0, u' = 300, bias = 0,      v' saturates at 8191 and fires,
 threshold 8191                             then v' = 0
 same with threshold 8192                   v' = 8191, no spike

@@ -68,10 +68,17 @@ def sat16(value):
     return clamp(value, -32768, 32767)
 
 
+def loss(value, decay):
+    """Decay loss, rounded away from zero for both signs."""
+    if value > 0:
+        return (value * decay + 4095) >> 12
+    return (value * decay) >> 12
+
+
 def compartment_update(u, v, total, du, dv, bias, threshold):
     """One compartment of the sweep: returns (u', v', spike)."""
-    u_next = sat14(u - ((u * du) >> 12) + total)
-    v_next = sat14(v - ((v * dv) >> 12) + u_next + bias)
+    u_next = sat14(u - loss(u, du) + total)
+    v_next = sat14(v - loss(v, dv) + u_next + bias)
     spike = v_next >= threshold
     if spike:
         v_next = 0

@@ -100,29 +100,52 @@ module nt_update_pipe (
     .low_carry     (voltage_loss_low)
   );
 
+  // Rounding of a positive value
+  // The loss of a positive value rounds up, so it needs one more unit
+  // whenever the 12 bits shifted away are not all 0. Those bits are 0
+  // exactly when the trailing zeros of value and decay add up to 12 or
+  // more, which is found from the operands without waiting for the
+  // product.
+  function round_up;
+    input [13:0] value;
+    input [11:0] decay;
+    integer      position;
+    begin
+      round_up = 1'b0;
+      for (position = 0; position < 12; position = position + 1) begin
+        round_up = round_up | ((|(value[11:0] << (11 - position))) & (|(decay << position)));
+      end
+      round_up = round_up & !value[13];
+    end
+  endfunction
+
   reg [13:0] current_s3;
   reg [15:0] input_s3;
   reg [13:0] voltage_s3;
   reg [13:0] bias_s3;
   reg [3:0]  index_s3;
   reg [13:0] threshold_s3;
+  reg        current_round_s3;
+  reg        voltage_round_s3;
 
   always @(posedge pipe_clk) begin
-    current_s3   <= current_s2;
-    input_s3     <= input_s2;
-    voltage_s3   <= voltage_s2;
-    bias_s3      <= bias_s2;
-    index_s3     <= index_s2;
-    threshold_s3 <= threshold_s2;
+    current_s3       <= current_s2;
+    input_s3         <= input_s2;
+    voltage_s3       <= voltage_s2;
+    bias_s3          <= bias_s2;
+    index_s3         <= index_s2;
+    threshold_s3     <= threshold_s2;
+    current_round_s3 <= round_up(current_s2, current_decay_s2);
+    voltage_round_s3 <= round_up(voltage_s2, voltage_decay_s2);
   end
 
   // ----------------------------------------------------------------
   // Edge 4: four rows compressed to two
   // ----------------------------------------------------------------
 
-  // A loss of sum + carry + low is subtracted as ~sum + ~carry + 2 - low.
-  // The free bit 0 of the first carry row takes the 1, and that of the
-  // second takes !low.
+  // A loss of sum + carry + low + round is subtracted as
+  // ~sum + ~carry + 2 - low - round. The free bit 0 of the first carry
+  // row takes !round, and that of the second takes !low.
   wire [16:0] current_row0 = {{3{current_s3[13]}}, current_s3};
   wire [16:0] current_row1 = {input_s3[15], input_s3};
   wire [16:0] current_row2 = ~current_loss_sum;
@@ -132,7 +155,7 @@ module nt_update_pipe (
   wire [15:0] current_first_carry  = (current_row0[15:0] & current_row1[15:0])
                                    | (current_row0[15:0] & current_row2[15:0])
                                    | (current_row1[15:0] & current_row2[15:0]);
-  wire [16:0] current_first_shift  = {current_first_carry, 1'b1};
+  wire [16:0] current_first_shift  = {current_first_carry, !current_round_s3};
   wire [16:0] current_second_sum   = current_first_sum ^ current_first_shift ^ current_row3;
   wire [15:0] current_second_carry = (current_first_sum[15:0]   & current_first_shift[15:0])
                                    | (current_first_sum[15:0]   & current_row3[15:0])
@@ -147,7 +170,7 @@ module nt_update_pipe (
   wire [14:0] voltage_first_carry  = (voltage_row0[14:0] & voltage_row1[14:0])
                                    | (voltage_row0[14:0] & voltage_row2[14:0])
                                    | (voltage_row1[14:0] & voltage_row2[14:0]);
-  wire [15:0] voltage_first_shift  = {voltage_first_carry, 1'b1};
+  wire [15:0] voltage_first_shift  = {voltage_first_carry, !voltage_round_s3};
   wire [15:0] voltage_second_sum   = voltage_first_sum ^ voltage_first_shift ^ voltage_row3;
   wire [14:0] voltage_second_carry = (voltage_first_sum[14:0]   & voltage_first_shift[14:0])
                                    | (voltage_first_sum[14:0]   & voltage_row3[14:0])
