@@ -134,22 +134,25 @@ Each clock domain has a reset pin, as given below.
 ==============  ============  ======================  =========================
 Reset           Domain        Assertion               Release
 ==============  ============  ======================  =========================
-``rst_n``       ``clk``       Asynchronous, low       Second rising edge of
-                                                      ``clk`` after ``rst_n``
-                                                      rises
+``rst_n``       ``clk``       Second rising edge of   Second rising edge of
+                              ``clk`` after           ``clk`` after ``rst_n``
+                              ``rst_n`` falls         rises
 ``ring_rst_n``  ``ring_clk``  Asynchronous, low       Second rising edge of
                                                       ``ring_clk`` after
                                                       ``ring_rst_n`` rises
 ==============  ============  ======================  =========================
 
-Both resets are released through two-flop synchronizers inside the tile, so
-the chip can drive them from its reset logic without synchronizing them. The
-assertion clears ``west_ready``, ``east_valid`` and ``east_data`` (core
-reset) or ``ring_out_valid`` (ring reset) at once, with no clock edge. The
-release needs two edges of the domain's clock. Each domain can be reset
-alone while the other runs on, and the ports in each case are given in the
-Interface, section 6. After a core reset the west port stays closed until
-the ring master sets CONTROL.run.
+Both resets pass through two-flop synchronizers inside the tile, so the chip
+can drive them from its reset logic without synchronizing them. The ring
+reset clears ``ring_out_valid`` at once, with no clock edge. The core reset
+is taken on a clock edge in both directions, because the core registers
+drive the SRAM pins and must not change inside the SRAMs' setup and hold
+window. ``clk`` must therefore run while ``rst_n`` is low, for at least
+three rising edges, and ``west_ready``, ``east_valid`` and ``east_data``
+clear at the second of them. Each domain can be reset alone while the other
+runs on, and the ports in each case are given in the Interface, section 6.
+After a core reset the west port stays closed until the ring master sets
+CONTROL.run.
 
 6. Port timing
 ==============

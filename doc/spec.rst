@@ -80,11 +80,22 @@ synchronizer, and the command and response words, which are held stable while
 they are sampled. The crossing paths are bounded by a maximum delay of
 12.658 ns.
 
-Each domain has its own reset. ``rst_n`` and ``ring_rst_n`` are active low,
-assert asynchronously and are released through a two-flop synchronizer on the
-domain's clock, so a domain leaves reset at the second rising edge of its
-clock after its reset pin rises. A reset of one domain alone leaves the other
-running, as the Interface, section 6 describes.
+Each domain has its own reset. ``rst_n`` and ``ring_rst_n`` are active low
+and pass through a two-flop synchronizer on the domain's clock, so a domain
+leaves reset at the second rising edge of its clock after its reset pin
+rises. ``ring_rst_n`` asserts asynchronously. ``rst_n`` is synchronized in
+both directions, so the core domain enters reset at the second rising edge
+of ``clk`` after ``rst_n`` falls, and ``rst_n`` must stay low for at least
+three cycles of a running ``clk``. The core registers then clear within one
+clock period after that edge, and their paths to the SRAM chip selects and
+write enables are timed from it, so that no SRAM samples a partly cleared
+address or enable and the SRAM contents that a core reset keeps are not
+disturbed. After power-up the core registers are undefined until the core
+reset takes effect, and the SRAMs may be written in that time. Their
+contents are undefined after power-up in any case, and the ring master loads
+them after the reset. The ring stage drives no SRAM pin. A reset of one
+domain alone leaves the other running, as the Interface, section 6
+describes.
 
 The tile has two modes. In functional mode ``scan_en`` is low. In scan shift
 mode ``scan_en`` is high, both clocks run at 25 MHz, the clock gates are

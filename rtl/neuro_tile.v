@@ -40,7 +40,9 @@ module neuro_tile #(
   wire core_reset_n;
   wire ring_reset_n;
 
-  nt_reset_sync u_core_reset (
+  nt_reset_sync #(
+    .SYNC_ASSERT (1)
+  ) u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .reset_out_n (core_reset_n)

@@ -1,8 +1,10 @@
 // ------------------------------------------------------------------
-// nt_reset_sync.v  Reset synchronizer, asynchronous assertion
+// nt_reset_sync.v  Two-flop reset synchronizer
 // ------------------------------------------------------------------
 
-module nt_reset_sync (
+module nt_reset_sync #(
+  parameter SYNC_ASSERT = 0
+) (
   input  wire clk,
   input  wire reset_in_n,
   output wire reset_out_n
@@ -13,15 +15,27 @@ module nt_reset_sync (
   reg reset_stage1_n;
   reg reset_stage2_n;
 
-  always @(posedge clk or negedge reset_in_n) begin
-    if (!reset_in_n) begin
-      reset_stage1_n <= 1'b0;
-      reset_stage2_n <= 1'b0;
-    end else begin
-      reset_stage1_n <= 1'b1;
-      reset_stage2_n <= reset_stage1_n;
+  generate
+    if (SYNC_ASSERT) begin : g_sync_assert
+      // Assertion is taken on a clock edge too. Every register of the
+      // domain then clears within one period of that edge, so no SRAM
+      // pin changes inside its setup and hold window.
+      always @(posedge clk) begin
+        reset_stage1_n <= reset_in_n;
+        reset_stage2_n <= reset_stage1_n;
+      end
+    end else begin : g_async_assert
+      always @(posedge clk or negedge reset_in_n) begin
+        if (!reset_in_n) begin
+          reset_stage1_n <= 1'b0;
+          reset_stage2_n <= 1'b0;
+        end else begin
+          reset_stage1_n <= 1'b1;
+          reset_stage2_n <= reset_stage1_n;
+        end
+      end
     end
-  end
+  endgenerate
 
   assign reset_out_n = reset_stage2_n;
 

@@ -34,8 +34,12 @@ module nt_sram_256x32 (
   // Write and read of one word
   // The macro gives undefined read data when port 0 writes the word that
   // port 1 reads on the same edge, so the callers must keep them apart.
+  // The enables are unknown only after power-up, before the core reset
+  // has taken effect, and the four-state reset check covers them.
   always @(posedge clk) begin
-    same_word_access: assert (!(port0_enable && port0_write && port1_enable && port0_addr == port1_addr));
+    if (!$isunknown({port0_enable, port0_write, port1_enable})) begin
+      same_word_access: assert (!(port0_enable && port0_write && port1_enable && port0_addr == port1_addr));
+    end
   end
 
 endmodule
