@@ -37,9 +37,8 @@ module nt_sram_512x32 (
   // The enables are unknown only after power-up, before the core reset
   // has taken effect, and the four-state reset check covers them.
   always @(posedge clk) begin
-    if (!$isunknown({port0_enable, port0_write, port1_enable})) begin
-      same_word_access: assert (!(port0_enable && port0_write && port1_enable && port0_addr == port1_addr));
-    end
+    same_word_access: assert ($isunknown({port0_enable, port0_write, port1_enable})
+                              || !(port0_enable && port0_write && port1_enable && port0_addr == port1_addr));
   end
 
 endmodule
