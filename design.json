@@ -25,6 +25,7 @@
       "+test=ring_reset",
       "+test=core_reset",
       "+test=errors",
+      "+test=decay",
       "+test=random +seed=2"
     ]
   },

@@ -85,8 +85,9 @@ and pass through a two-flop synchronizer on the domain's clock, so a domain
 leaves reset at the second rising edge of its clock after its reset pin
 rises. ``ring_rst_n`` asserts asynchronously. ``rst_n`` is synchronized in
 both directions, so the core domain enters reset at the second rising edge
-of ``clk`` after ``rst_n`` falls, and ``rst_n`` must stay low for at least
-three cycles of a running ``clk``. The core registers then clear within one
+of ``clk`` after ``rst_n`` falls, or the third where ``rst_n`` falls inside
+the first flop's setup and hold window, and ``rst_n`` must stay low for at
+least three cycles of a running ``clk``. The core registers then clear within one
 clock period after that edge, and their paths to the SRAM chip selects and
 write enables are timed from it, so that no SRAM samples a partly cleared
 address or enable and the SRAM contents that a core reset keeps are not
@@ -305,7 +306,8 @@ bit of its own, so the shifted product is exact. The rounding of a positive
 value adds one more bit, set when the low 12 bits of the product are not all
 0. It is formed at stage 3 from u or v and the decay alone, since those bits
 are 0 exactly when the trailing zeros of the value and of the decay number
-12 or more, and it takes the free bit 0 of the first carry row at stage 4.
+12 or more (a value or decay of 0 counts as 12 trailing zeros), and it takes
+the free bit 0 of the first carry row at stage 4.
 The threshold compare does not wait for the saturation of v'. It takes the sign of the unsaturated v
 sum minus the threshold, which gives the result of comparing v', because a
 threshold of 8191 or less lies inside the saturation range and a threshold
@@ -507,9 +509,9 @@ u = -9, du = 410, input = 0                u' = -9 + 1 = -8
 u = 4096, du = 4095, input = 0             u' = 4096 - 4095 = 1
 u = 1, du = 4095, input = 0                u' = 0
 u = 5, du = 0, input = 0                   u' = 5
-du = 410, dv = 41, bias = 0, threshold     One spike, in sweep 8; u is 0
-500, input 100 in sweep 1 and 0 after      from sweep 28 and v from sweep
-                                           189 on
+u = v = 0, du = 410, dv = 41, bias = 0,    One spike, in sweep 8; u is 0
+threshold 500, input 100 in sweep 1 and    from sweep 28 and v from sweep
+0 after                                    189 on
 v = 8000, dv = 0, u' = 300, bias = 0,      v' saturates at 8191 and fires,
 threshold 8191                             then v' = 0
 same with threshold 8192                   v' = 8191, no spike

@@ -14,6 +14,7 @@ localparam real RING_LOAD_PERIOD_NS   = 10.3;
 localparam real RING_PHASE_NS         = 3.1;
 
 localparam int  CORE_RESET_CYCLES     = 12;
+localparam int  CORE_RESET_EDGES_MIN  = 3;
 localparam int  RING_RESET_CYCLES     = 4;
 localparam int  RESET_SETTLE_CYCLES   = 8;
 localparam int  RING_RELEASE_EDGES    = 2;

@@ -10,6 +10,11 @@ real         core_period = CORE_PERIOD_NS;
 longint      edge_count = 0;
 bit          mesh_checks = 0;
 
+// core reset synchronizer, as the ports see it
+logic        reset_first_n = 0;
+logic        reset_second_n = 0;
+int          reset_low_edges = 0;
+
 // west router
 logic [31:0] west_queue[$];
 bit          west_presented = 0;
@@ -57,6 +62,7 @@ initial begin : core_clock
   forever begin
     #(core_period / 2.0);
     mesh_sample();
+    reset_edge();
     clk = 1'b1;
     edge_count++;
     #(core_period / 4.0);
@@ -65,6 +71,26 @@ initial begin : core_clock
     mesh_drive();
     #(core_period * 3.0 / 16.0);
     clk = 1'b0;
+  end
+end
+
+// The core enters and leaves reset at the second rising edge after rst_n
+// changes, so rst_n is sampled here at each edge as the synchronizer does.
+function automatic void reset_edge();
+  reset_second_n = reset_first_n;
+  reset_first_n = rst_n;
+  if (!rst_n)
+    reset_low_edges++;
+endfunction
+
+initial begin : reset_length
+  forever begin
+    @(negedge rst_n);
+    reset_low_edges = 0;
+    @(posedge rst_n);
+    if (clocks_ready && reset_low_edges < CORE_RESET_EDGES_MIN)
+      fail($sformatf("rst_n low for %0d rising edges of clk, at least %0d needed", reset_low_edges,
+                     CORE_RESET_EDGES_MIN));
   end
 end
 
@@ -116,11 +142,22 @@ function automatic void mesh_sample();
     return;
 
   // ports in core reset
-  if (!rst_n) begin
+  if (!reset_second_n) begin
     if (west_ready)
       fail("west_ready high in core reset");
-    if (east_valid)
-      fail("east_valid high in core reset");
+    if (east_valid || east_data !== 32'h0)
+      fail("east_valid or east_data not clear in core reset");
+    east_hold = 1'b0;
+    return;
+  end
+
+  // Until the reset is taken the ports still move, and what they move is
+  // lost with the reset.
+  if (!rst_n || !reset_first_n) begin
+    if (west_valid && west_ready && west_presented) begin
+      void'(west_queue.pop_front());
+      west_presented = 1'b0;
+    end
     east_hold = 1'b0;
     return;
   end

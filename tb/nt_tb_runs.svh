@@ -256,10 +256,7 @@ task automatic run_core_reset();
   if (west_queue.size() == 0)
     fail("core reset came after the traffic ended");
   #(core_period * 0.37);
-  rst_n = 1'b0;
-  #0.01;
-  if (east_valid || east_data != 32'h0 || west_ready)
-    fail("east_valid, east_data or west_ready not cleared at core reset");
+  core_reset_enter();
   mesh_flush();
   west_queue.push_back(32'h0000_0003);
   accepted = west_count;
@@ -305,7 +302,7 @@ task automatic run_core_reset();
   // a write arriving across the release: RESET before it, served well after it
   statuses = "";
   for (int offset = -3; offset <= 6; offset++) begin
-    core_reset_pulse_start();
+    core_reset_pulse_start(offset % 2 == 0 ? 0.37 : 0.999);
     @(posedge ring_clk);
     fork
       ring_command(1'b1, TARGET_CONTROL, REG_TILE_ID, 32'(8'h60 + offset), status, data);
@@ -334,7 +331,7 @@ task automatic run_core_reset();
       begin
         ring_wait_edges(8 + delay);
         #(ring_period * 0.5);
-        rst_n = 1'b0;
+        core_reset_enter();
       end
     join
     if (status != STATUS_OK && status != STATUS_RESET)
@@ -350,10 +347,21 @@ task automatic run_core_reset();
   play();
 endtask
 
-task automatic core_reset_pulse_start();
-  @(posedge clk);
-  #(core_period * 0.37);
+// Asserts rst_n and checks the ports right after the second rising edge,
+// where the core takes the reset. Nothing is checked before that edge.
+task automatic core_reset_enter();
   rst_n = 1'b0;
+  repeat (2) @(posedge clk);
+  #0.01;
+  if (east_valid || east_data !== 32'h0 || west_ready)
+    fail("east_valid, east_data or west_ready not cleared at the second edge of the core reset");
+endtask
+
+// A phase near 1 drops rst_n just before an edge, which is then the first.
+task automatic core_reset_pulse_start(input real phase);
+  @(posedge clk);
+  #(core_period * phase);
+  core_reset_enter();
   ring_wait_edges(6);
 endtask
 

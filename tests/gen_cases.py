@@ -446,8 +446,88 @@ def gen_forwarding():
     compartments = sorted({c for c, _ in keys})
     read_states(script, compartments)
     read_accumulators(script, [key for key in keys if key[0] in (0, 16, 100, 120)])
+    word_halves(script, 28, address)
     script.end()
     script.save()
+
+
+# Each list below gives every bank exactly one entry per synapse word, so no
+# bank queue receives more than one entry in a cycle or ever holds a backlog.
+# The fetch reads one word per cycle and the lanes advance whenever no queue
+# denies an entry, so each bank issues its entries one cycle apart in word
+# order, and two entries that are d words apart reach their bank d cycles
+# apart. In the list for distance d each bank hits the two halves of one
+# accumulator word in turn at words 0, d, 2d and 3d, and the words between
+# go to other words of the same bank. Both halves lead in every chain, and
+# the halves of the word and the lane of each bank change from list to list.
+HALF_DISTANCES = range(1, 7)
+HALF_SLOTS = {0: (2, 3), 1: (1, 0), 2: (6, 7), 3: (5, 4)}
+HALF_WEIGHTS = (3, 5, 6, 7)
+HALF_EXPONENT = 3
+HALF_PASSES = 2
+
+
+def word_halves(script, first_axon, address):
+    step = script.tile.step
+    chains = {}
+    axons = []
+    for distance in HALF_DISTANCES:
+        axon = first_axon + distance - 1
+        axons.append(axon)
+        words = 3 * distance + 1
+        load_axon(script, axon, address, 4 * words, 0, HALF_EXPONENT)
+        for position in range(words):
+            lanes = [None] * 4
+            for bank, slots in HALF_SLOTS.items():
+                compartment = 256 + 16 * (distance - 1) + bank
+                if position % distance == 0:
+                    hit = position // distance
+                    slot = slots[hit % 2]
+                    weight = HALF_WEIGHTS[hit]
+                else:
+                    compartment += 4 * (1 + position % 3)
+                    slot = slots[position % 2]
+                    weight = 2
+                lanes[(bank + position) % 4] = (compartment, weight, (slot - step - 1) % 8)
+            load_synapse(script, address, sparse_word(lanes))
+            address += 1
+
+        # start values of the chain words, both halves set
+        for bank, slots in HALF_SLOTS.items():
+            compartment = 256 + 16 * (distance - 1) + bank
+            first = 100 * distance + bank
+            second = -(50 * distance + 10 * bank)
+            target, word, half = nt.accum_location(compartment, slots[0])
+            values = [0, 0]
+            values[half] = first
+            values[1 - half] = second
+            script.write(target, word, (values[1] & 0xFFFF) << 16 | (values[0] & 0xFFFF))
+            scale = HALF_PASSES << HALF_EXPONENT
+            chains[compartment] = {
+                slots[0]: first + scale * (HALF_WEIGHTS[0] + HALF_WEIGHTS[2]),
+                slots[1]: second + scale * (HALF_WEIGHTS[1] + HALF_WEIGHTS[3]),
+            }
+
+    script.start()
+    for axon in axons + axons[::-1]:
+        script.spike(axon)
+    script.sync()
+    script.idle()
+    script.stop()
+    script.idle()
+
+    # sums against the model and against the chain's own total
+    keys = []
+    for compartment, sums in chains.items():
+        for slot, expected in sums.items():
+            if script.tile.accumulator(compartment, slot) != expected:
+                raise nt.ModelError("forwarding: accumulator %d slot %d is %d, expected %d"
+                                    % (compartment, slot, script.tile.accumulator(compartment, slot),
+                                       expected))
+        for filler in range(1, 4):
+            keys += [(compartment + 4 * filler, slot) for slot in sums]
+        keys += [(compartment, slot) for slot in sums]
+    read_accumulators(script, keys)
 
 
 # ------------------------------------------------------------------
@@ -940,6 +1020,101 @@ def gen_random(seed):
 
 
 # ------------------------------------------------------------------
+# decay: return to rest and the worked cases of the loss
+# ------------------------------------------------------------------
+
+# Compartments 40 and 41 take the input of 100 in sweep 1, one from an
+# accumulator word written over the ring and one from a spike, so that both
+# paths meet the same table row.
+DECAY_PAIR = 20
+DECAY_SWEEPS = 210
+DECAY_SPIKE_SWEEP = 8
+DECAY_U_REST = 28
+DECAY_V_REST = 189
+DECAY_READS = (1, DECAY_SPIKE_SWEEP, DECAY_U_REST - 1, DECAY_U_REST, DECAY_V_REST - 1,
+               DECAY_V_REST)
+
+# compartment: (u, profile, u after one sweep)
+DECAY_CASES = {
+    100: (9, 2, 8),
+    101: (-9, 2, -8),
+    102: (4096, 3, 1),
+    103: (1, 3, 0),
+    104: (5, 4, 5),
+    105: (1000, 2, 899),
+    106: (-1000, 2, -899),
+}
+
+
+def state_fields(script, compartment):
+    word = script.tile.word(STATE0 + (compartment & 1), compartment >> 1)
+    return nt.sign_extend(word, 14), nt.sign_extend(word >> 14, 14), word >> 28
+
+
+def decay_check(condition, message):
+    if not condition:
+        raise nt.ModelError("decay: " + message)
+
+
+def gen_decay():
+    script = Script("decay", 1111)
+    setup(script, 0x1D, 0xFFC0)
+    load_profile(script, 0, 0, 0, 0, 16383)
+    load_profile(script, 1, 410, 41, 0, 500)
+    load_profile(script, 2, 410, 0, 0, 16383)
+    load_profile(script, 3, 4095, 0, 0, 16383)
+    load_profile(script, 4, 0, 41, 0, 16383)
+    pair = [2 * DECAY_PAIR, 2 * DECAY_PAIR + 1]
+
+    # input of 100 by the ring and by four entries of 28, 28, 28 and 16
+    for compartment in pair:
+        load_state(script, compartment, 0, 0, 1)
+    target, address, half = nt.accum_location(pair[0], (script.tile.step + 1) % 8)
+    script.write(target, address, 100 << (16 * half))
+    load_axon(script, 0, 0, 4, 0, 2)
+    load_synapse(script, 0, sparse_word([(pair[1], weight, 0) for weight in (7, 7, 7, 4)]))
+    for compartment, (u, profile, _) in DECAY_CASES.items():
+        load_state(script, compartment, u, 0, profile)
+
+    script.east_mode(EAST_HIGH)
+    script.west_mode(WEST_STEADY)
+    script.start()
+    script.spike(0)
+    history = {}
+    for sweep in range(1, DECAY_SWEEPS + 1):
+        packets = script.barrier()
+        expected = [nt.east_spike(0x1D, DECAY_PAIR, 3)] if sweep == DECAY_SPIKE_SWEEP else []
+        decay_check(packets[:-1] == expected, "spikes %s in sweep %d" % (packets[:-1], sweep))
+        history[sweep] = [state_fields(script, c) for c in pair]
+        if sweep not in DECAY_READS and sweep != DECAY_SWEEPS:
+            continue
+        script.sync()
+        script.stop()
+        script.idle()
+        read_states(script, pair)
+        if sweep == 1:
+            for compartment, (_, profile, u_next) in DECAY_CASES.items():
+                decay_check(state_fields(script, compartment) == (u_next, u_next, profile),
+                            "compartment %d after one sweep" % compartment)
+                script.read(STATE0 + (compartment & 1), compartment >> 1)
+        if sweep == DECAY_SWEEPS:
+            read_states(script, DECAY_CASES)
+        else:
+            script.start()
+
+    # the table row, read back at the sweeps around each event
+    for u, v, profile in history[1]:
+        decay_check((u, v, profile) == (100, 100, 1), "state after sweep 1")
+    for sweep, states in history.items():
+        for u, v, _ in states:
+            decay_check((u == 0) == (sweep >= DECAY_U_REST), "u %d after sweep %d" % (u, sweep))
+            decay_check((v == 0) == (sweep >= DECAY_V_REST or sweep == DECAY_SPIKE_SWEEP),
+                        "v %d after sweep %d" % (v, sweep))
+    script.end()
+    script.save()
+
+
+# ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
 
@@ -958,6 +1133,7 @@ def main():
     gen_ring_reset()
     gen_core_reset()
     gen_errors()
+    gen_decay()
     for seed in (1, 2, 3):
         gen_random(seed)
 
