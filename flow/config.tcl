@@ -174,8 +174,10 @@ set met5_pitch  27.20
 # the write channel between accum_ram1 and accum_ram2 and global
 # routing overflowed there. A density of 0.30 and soft blockages 30 um
 # deep at the mouths of the channels between stacked macros cut the
-# overflow by three quarters.
-set place_density  0.30
+# overflow by three quarters. At 0.30 the accumulate loops of banks 0
+# and 1 still packed the west end of their read channel, whose edges
+# then overflowed by a track, and 0.25 spreads them (Record 8).
+set place_density  0.25
 set mouth_blockage 30.0
 
 # Cell density caps, in percent, set before the clock tree. In a

@@ -53,10 +53,17 @@ extract_signoff 6_route
 
 # Repair aims below the SDC's limit of 0.5 ns, because on the same
 # parasitics sign-off's timer read 0.518 ns where this one read 0.50.
+# The rounds aim 10 ps lower than the stage's own bar, because the
+# extraction of the finished layout read a pin at 0.4501 ns that the
+# last round had passed (Record 8).
 set slew_limit 0.45
+set slew_aim   0.44
 
-proc slew_violators {} {
-    set_max_transition $::slew_limit [current_design]
+proc slew_violators {{limit ""}} {
+    if {$limit eq ""} {
+        set limit $::slew_limit
+    }
+    set_max_transition $limit [current_design]
     with_output_to_variable text {report_check_types -max_slew -violators}
     set pins {}
     foreach line [split $text "\n"] {
@@ -230,8 +237,8 @@ foreach layer [dict keys $layer_adjustments] {
 }
 
 for {set round 1} {$round <= 3} {incr round} {
-    set violators [slew_violators]
-    puts "round $round: [llength $violators] pins over $slew_limit ns, [dict size $antenna_pins] gates near an antenna limit"
+    set violators [slew_violators $slew_aim]
+    puts "round $round: [llength $violators] pins over $slew_aim ns, [dict size $antenna_pins] gates near an antenna limit"
     if {[llength $violators] == 0 && [dict size $antenna_pins] == 0 && [llength $swap_cells] == 0} {
         break
     }

@@ -48,19 +48,30 @@ check_overflow $reports/6_congestion.rpt
 # The tree stage repaired with margins on placement estimates. Only a
 # failure on global routes is repaired here, because every change is
 # routed again incrementally and can bring back overflow at the
-# mouths of the SRAM channels.
+# mouths of the SRAM channels. Each kind of repair runs only where its
+# own check fails. A slew miss is left to the fix stage, which buffers
+# the pin itself on the sign-off extraction. Here repair_design took
+# two SRAM mask pins at 0.55 ns as the cue to buffer 55 nets, which
+# overflowed the mouth of the write channel (Record 8).
 estimate_parasitics -global_routing
 set setup_slack [worst_slack -max]
 set hold_slack  [worst_slack -min]
-set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
-                       + [sta::max_fanout_violation_count]}]
-puts [format "global routes: setup %.3f ns, hold %.3f ns, %d limit violations" $setup_slack $hold_slack $limit_count]
+set slew_count  [sta::max_slew_violation_count]
+set limit_count [expr {[sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts [format "global routes: setup %.3f ns, hold %.3f ns, %d slew and %d other limit violations" \
+          $setup_slack $hold_slack $slew_count $limit_count]
 
 if {$setup_slack < 0 || $hold_slack < 0 || $limit_count > 0} {
     global_route -start_incremental
-    repair_design
-    repair_timing -setup -skip_pin_swap
-    repair_timing -hold -skip_pin_swap
+    if {$limit_count > 0} {
+        repair_design
+    }
+    if {$setup_slack < 0} {
+        repair_timing -setup -skip_pin_swap
+    }
+    if {$hold_slack < 0} {
+        repair_timing -hold -skip_pin_swap
+    }
     detailed_placement
     file delete $reports/6_congestion.rpt
     global_route -end_incremental

@@ -174,9 +174,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # Pins and logic stay as synthesis left them, which keeps the
-# equivalence check with the RTL short.
+# equivalence check with the RTL short. Only failing paths are
+# repaired here, since the tree stage repairs again with the clocks
+# built. A full repair with every path met once resized 12,800 cells
+# and added 4,000 buffers for margin alone, and the extra wire
+# overflowed global routing (Record 8).
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -few_cells
 detailed_placement
 check_placement -verbose
 
