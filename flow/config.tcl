@@ -180,6 +180,11 @@ set met5_pitch  27.20
 set place_density  0.25
 set mouth_blockage 30.0
 
+# Depth of the fence for the dout0 capture registers along each face,
+# five rows. At three, the scan flops and their resizing left the
+# fence of the 1 kbyte macros too few sites.
+set capture_fence_depth 13.6
+
 # Cell density caps, in percent, set before the clock tree. In a
 # channel where the write ports of two SRAMs face each other, the
 # placer otherwise puts both banks' update logic, and every input of
@@ -204,6 +209,15 @@ set clock_max_skew    0.15
 
 # Rows between the core's north edge and each clock's root buffer
 set root_buffer_depth 2
+
+# Buffers at the root of the core reset branch and tree, and the bound
+# from the synchronizer's clock pin to the branch's clear pins, which
+# holds the recovery time and the clock uncertainty too. The registers
+# then have over 7 ns of the 12.658 ns period to their SRAM pins, where
+# they need up to 5.2 ns. At 4.0 ns the bound was missed after the tree
+# by 0.24 ns, and timing repair then resized 13,000 cells (Record 8).
+set reset_branch_buffer sky130_fd_sc_hd__buf_8
+set reset_branch_bound  5.0
 
 # Hold slack kept at the fast corner after the clock tree. Global
 # routes read hold up to 0.2 ns worse than the placement estimates,

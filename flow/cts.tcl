@@ -6,6 +6,8 @@ source flow/config.tcl
 set stage_input $pnr_dir/4_scan.odb
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/reset_branch.tcl
+bound_reset_branch
 
 set reports $pnr_dir/reports
 
@@ -58,10 +60,12 @@ foreach upper $macros {
     if {$lower eq "" || [write_face $upper] ne "south" || [write_face $lower] ne "north"} {
         continue
     }
+    # The capture fences along both faces keep their own rows
     set bottom [$lower getBBox]
+    set fence  [expr {$macro_halo + $capture_fence_depth}]
     set region [list \
-        [microns [expr {max([$top xMin], [$bottom xMin])}]] [microns [$bottom yMax]] \
-        [microns [expr {min([$top xMax], [$bottom xMax])}]] [microns [$top yMin]]]
+        [microns [expr {max([$top xMin], [$bottom xMin])}]] [expr {[microns [$bottom yMax]] + $fence}] \
+        [microns [expr {min([$top xMax], [$bottom xMax])}]] [expr {[microns [$top yMin]] - $fence}]]
     lappend caps [create_blockage -region $region -max_density $write_channel_density]
     puts "write channel [$upper getName] [$lower getName]: [format {%.1f %.1f %.1f %.1f} {*}$region]"
 }
@@ -144,6 +148,7 @@ detailed_placement
 # the constraints are read again once the tree stands.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+bound_reset_branch
 estimate_parasitics -placement
 
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length

@@ -139,6 +139,7 @@ set slew_buffer sky130_fd_sc_hd__buf_8
 proc repair_slew {pin_name} {
     set iterm  [$::block findITerm $pin_name]
     set driver [net_driver [$iterm getNet]]
+    set output [$iterm isOutputSignal]
     if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
         set inst   [$driver getInst]
         set master [stronger_master [$inst getMaster]]
@@ -151,14 +152,21 @@ proc repair_slew {pin_name} {
             return
         }
     }
+    # A driver's own pin over the limit gets a buffer beside it that
+    # takes the whole net
     lassign [center [$iterm getInst]] x y
-    if {$driver ne ""} {
-        lassign [center [$driver getInst]] driver_x driver_y
-        set x [expr {($x + $driver_x) / 2}]
-        set y [expr {($y + $driver_y) / 2}]
+    if {$output} {
+        set buffer [insert_buffer -buffer_cell $::slew_buffer -net [get_nets [[$iterm getNet] getName]] \
+                        -location [list [microns $x] [microns $y]] -buffer_name slew_fix -net_name slew_fix]
+    } else {
+        if {$driver ne ""} {
+            lassign [center [$driver getInst]] driver_x driver_y
+            set x [expr {($x + $driver_x) / 2}]
+            set y [expr {($y + $driver_y) / 2}]
+        }
+        set buffer [insert_buffer -buffer_cell $::slew_buffer -load_pins [get_pins $pin_name] \
+                        -location [list [microns $x] [microns $y]] -buffer_name slew_fix -net_name slew_fix]
     }
-    set buffer [insert_buffer -buffer_cell $::slew_buffer -load_pins [get_pins $pin_name] \
-                    -location [list [microns $x] [microns $y]] -buffer_name slew_fix -net_name slew_fix]
     if {[catch {get_full_name $buffer} name]} {
         set name [$buffer getName]
     }

@@ -42,6 +42,69 @@ if {$mouth_blockage > 0} {
 }
 
 # ==================================================================
+# Read data capture
+# ==================================================================
+
+# The registers that take an SRAM's dout0 stand in a fence along the
+# face that carries it, as the floorplan asks (capture within about
+# 100 um of the pins). Left to the placer, the accumulator banks'
+# configuration capture registers sat west of the centre column, and
+# both their inputs and their outputs crossed the west mouth of the
+# write channel, which then overflowed (Record 8).
+set fence_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box       [$inst getBBox]
+    set registers {}
+    set pin_left  ""
+    set pin_right ""
+    set face      south
+    foreach iterm [$inst getITerms] {
+        if {![string match dout0* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin yMax] >= [$box yMax] - [dbu 1.0]} {
+            set face north
+        }
+        set pin_left  [expr {$pin_left eq "" ? [$pin xMin] : min($pin_left, [$pin xMin])}]
+        set pin_right [expr {$pin_right eq "" ? [$pin xMax] : max($pin_right, [$pin xMax])}]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach sink [$net getITerms] {
+            set sink_inst [$sink getInst]
+            if {[$sink isInputSignal] && [$sink_inst findITerm CLK] ne "NULL"} {
+                lappend registers $sink_inst
+            }
+        }
+    }
+    if {[llength $registers] == 0} {
+        continue
+    }
+    set halo  [dbu $macro_halo]
+    set depth [dbu $capture_fence_depth]
+    if {$face eq "north"} {
+        set bottom [expr {[$box yMax] + $halo}]
+    } else {
+        set bottom [expr {[$box yMin] - $halo - $depth}]
+    }
+    set name   capture_[string map {. _} [$inst getName]]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $pin_left $bottom $pin_right [expr {$bottom + $depth}]
+    set group  [odb::dbGroup_create $region $name]
+    foreach register [lsort -unique $registers] {
+        $group addInst $register
+    }
+    incr fence_count
+    puts [format "capture fence %-40s %2d registers, %s face" [$inst getName] [llength [lsort -unique $registers]] $face]
+}
+
+# ==================================================================
 # Global placement
 # ==================================================================
 
