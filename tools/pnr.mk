@@ -25,7 +25,8 @@ PNR_COMMON     := flow/config.tcl flow/setup.tcl $(PNR_SDC) $(PNR_VIEWS)
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_SRAM_VIEWS
 
 .PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-scan pnr-image pnr-early \
-        pnr-cts pnr-route pnr-fix pnr-gds pnr-route-image check-floorplan check-floorplan-fails
+        pnr-cts pnr-route pnr-fix pnr-gds pnr-route-image check-floorplan check-floorplan-fails \
+        check-reset-timing check-reset-timing-fails
 
 pnr: pnr-scan check-floorplan
 
@@ -58,9 +59,9 @@ PNR_SETTINGS = $(PNR_THREADS) $(shell laypnr --version)
 PNR_FLOORPLAN_INPUTS := $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(PNR_NETLIST)
 PNR_PDN_INPUTS       := $(PNR_COMMON) flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
 PNR_PLACE_INPUTS     := $(PNR_COMMON) flow/place.tcl $(PNR_DIR)/2_pdn.odb
-PNR_SCAN_INPUTS      := $(PNR_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/3_place.odb
-PNR_CTS_INPUTS       := $(PNR_COMMON) flow/cts.tcl flow/reports.tcl tools/hooks/cts_options.tcl $(PNR_DIR)/4_scan.odb
-PNR_ROUTE_INPUTS     := $(PNR_COMMON) flow/route.tcl flow/reports.tcl $(PNR_DIR)/5_cts.odb
+PNR_SCAN_INPUTS      := $(PNR_COMMON) flow/scan_stitch.tcl flow/reset_branch.tcl $(PNR_DIR)/3_place.odb
+PNR_CTS_INPUTS       := $(PNR_COMMON) flow/cts.tcl flow/reports.tcl flow/reset_branch.tcl tools/hooks/cts_options.tcl $(PNR_DIR)/4_scan.odb
+PNR_ROUTE_INPUTS     := $(PNR_COMMON) flow/route.tcl flow/reports.tcl flow/reset_branch.tcl $(PNR_DIR)/5_cts.odb
 PNR_FIX_INPUTS       := $(PNR_COMMON) flow/fix.tcl flow/antenna.tcl flow/reports.tcl $(PNR_DIR)/6_route.odb
 
 $(PNR_DIR)/stamps/1_floorplan: $(PNR_FLOORPLAN_INPUTS) FORCE
@@ -174,6 +175,54 @@ check-floorplan-fails: $(PNR_DIR)/4_scan.odb
 # Constraints and taps of the placed design, before routing
 pnr-early: $(PNR_DIR)/4_scan.odb
 	signoff run signoff/neuro_tile.toml --early $(PNR_DIR)/4_scan.def --out $(PNR_DIR)/early
+
+# ==================================================================
+# Core reset assertion timing
+# ==================================================================
+
+# The placed layout by default, with estimated wires and ideal clocks.
+# RESET_TIMING_STAGE=7_fix times the routed layout from its SPEF with
+# propagated clocks. The rules name no stage database as a
+# prerequisite, so that a check never starts the flow, and a missing
+# input fails in the script.
+RESET_TIMING_STAGE  ?= 4_scan
+RESET_TIMING_SPEF   ?= $(if $(filter 4_scan,$(RESET_TIMING_STAGE)),,$(foreach corner,slow fast,$(PNR_DIR)/$(RESET_TIMING_STAGE)_$(corner).spef))
+RESET_TIMING_PERIOD ?=
+RESET_TIMING_LOG    ?= $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAGE).log
+RESET_TIMING_LIMIT  := 1800
+
+# At this period the setup check (b) from the second stage to the SRAM
+# chip selects must fail.
+RESET_FAILS_PERIOD  := 2.0
+RESET_FAILS_LOG     := $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAGE)_short.log
+
+check-reset-timing:
+	@mkdir -p $(dir $(RESET_TIMING_LOG))
+	@echo "check-reset-timing: $(PNR_DIR)/$(RESET_TIMING_STAGE).odb $(RESET_TIMING_SPEF)"
+	@start=$$(date +%s); \
+	RESET_TIMING_DB=$(PNR_DIR)/$(RESET_TIMING_STAGE).odb RESET_TIMING_SPEF="$(RESET_TIMING_SPEF)" \
+	    RESET_TIMING_PERIOD=$(RESET_TIMING_PERIOD) timeout $(RESET_TIMING_LIMIT) \
+	    laypnr -no_init -threads $(PNR_THREADS) -exit scripts/check_reset_timing.tcl > $(RESET_TIMING_LOG) 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -E '^(pass|FAIL|info|reset timing:|Error|\[ERROR|      (reached|no path))' $(RESET_TIMING_LOG); \
+	if [ $$status = 0 ] && grep -q '^reset timing: [0-9]* passed, 0 failed$$' $(RESET_TIMING_LOG); then \
+	    echo "check-reset-timing: PASS in $$seconds s"; \
+	elif [ $$status = 124 ]; then \
+	    echo "check-reset-timing: FAIL, time-out after $(RESET_TIMING_LIMIT) s"; exit 1; \
+	else \
+	    echo "check-reset-timing: FAIL, exit $$status after $$seconds s, log $(RESET_TIMING_LOG)"; exit 1; \
+	fi
+
+check-reset-timing-fails:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-timing \
+	    RESET_TIMING_PERIOD=$(RESET_FAILS_PERIOD) RESET_TIMING_LOG=$(RESET_FAILS_LOG); \
+	then echo "check-reset-timing-fails: FAIL, the check passed at a $(RESET_FAILS_PERIOD) ns period"; exit 1; fi
+	@grep -q '^reset timing: ' $(RESET_FAILS_LOG) \
+	    || { echo "check-reset-timing-fails: FAIL, the check did not finish, log $(RESET_FAILS_LOG)"; exit 1; }
+	@grep -q '^FAIL  (b) ' $(RESET_FAILS_LOG) \
+	    || { echo "check-reset-timing-fails: FAIL, setup to the SRAM controls (b) did not fail"; exit 1; }
+	@echo "check-reset-timing-fails: PASS, setup to the SRAM controls (b) failed at a $(RESET_FAILS_PERIOD) ns period"
 
 # ==================================================================
 # Picture
