@@ -35,9 +35,11 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 # stitching, its equivalence with the RTL, the early sign-off of the
 # placed layout, the floorplan and scan check, the shift simulation of
 # every chain, the four-state reset simulation of the RTL and the
-# synthesized netlist, and two tiles in series on the ring.
+# synthesized netlist, the timing of the core reset's assertion to the
+# SRAM selects, and two tiles in series on the ring.
 ci: function pnr check-floorplan-fails placed-equiv pnr-early \
-    scan-shift scan-shift-fails reset-x reset-x-fails ring-pair ring-pair-fails
+    scan-shift scan-shift-fails reset-x reset-x-fails check-reset-timing check-reset-timing-fails \
+    ring-pair ring-pair-fails
 	@echo "ci: $(words $^) passed, 0 failed"
 
 test: ci
@@ -51,5 +53,6 @@ test: ci
 signoff: pnr-gds check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/7_fix.v
 	$(MAKE) reset-x
+	$(MAKE) check-reset-timing RESET_TIMING_STAGE=7_fix
 	$(MAKE) ring-pair
 	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,272 @@
+# ------------------------------------------------------------------
+# check_reset_timing.tcl  Core reset assertion paths to the SRAMs
+# ------------------------------------------------------------------
+
+# Runs from the repository root in the router. tools/pnr.mk names the
+# database (RESET_TIMING_DB), the slow and fast SPEF of a routed
+# layout (RESET_TIMING_SPEF, empty for a placed one) and, to show a
+# failure, another clock period (RESET_TIMING_PERIOD).
+
+source flow/config.tcl
+
+set database_file $::env(RESET_TIMING_DB)
+set spef_files    [expr {[info exists ::env(RESET_TIMING_SPEF)] ? $::env(RESET_TIMING_SPEF) : ""}]
+
+# Shorter of the reported periods (the ECO revision) unless given
+set period [tcl::mathfunc::min {*}$report_periods]
+if {[info exists ::env(RESET_TIMING_PERIOD)] && $::env(RESET_TIMING_PERIOD) ne ""} {
+    set period $::env(RESET_TIMING_PERIOD)
+}
+
+# ==================================================================
+# Results
+# ==================================================================
+
+set passed 0
+set failed {}
+proc result {item name ok detail} {
+    if {$ok} {
+        incr ::passed
+        puts [format "pass  (%s) %-30s %s" $item $name $detail]
+    } else {
+        lappend ::failed $item
+        puts [format "FAIL  (%s) %-30s %s" $item $name $detail]
+    }
+}
+
+proc info_line {name detail} {
+    puts [format "info      %-30s %s" $name $detail]
+}
+
+proc finish {} {
+    puts "reset timing: $::passed passed, [llength $::failed] failed[expr {[llength $::failed] > 0 ? " ([join $::failed {, }])" : ""}]"
+    exit [expr {[llength $::failed] > 0}]
+}
+
+# A missing input ends the check before anything is read
+set inputs [concat [list $database_file] $spef_files]
+if {[llength $spef_files] ni {0 2}} {
+    result input "SPEF files" 0 "want a slow and a fast file, got '$spef_files'"
+    finish
+}
+foreach file_name $inputs {
+    if {![file exists $file_name]} {
+        result input "input file" 0 "$file_name is missing"
+        finish
+    }
+}
+
+# ==================================================================
+# Design
+# ==================================================================
+
+# The timer skips the asynchronous clear and preset arcs of a register
+# (RESET_B to Q) unless this is set before the design is read. Without
+# them a reset path ends at the clear pin and never reaches an SRAM.
+set sta_preset_clear_arcs_enabled 1
+
+set stage_input $database_file
+source flow/setup.tcl
+
+if {[llength $spef_files] == 2} {
+    foreach corner {slow fast} file_name $spef_files {
+        read_spef -corner $corner $file_name
+    }
+    set ::clock_tree_built 1
+    set mode "routed, SPEF, propagated clocks"
+} else {
+    estimate_parasitics -placement
+    set mode "placed, estimated wires, ideal clocks"
+}
+
+set ::CLK_PERIOD $period
+read_sdc $sdc_file
+
+info_line "layout" "$database_file ($mode)"
+info_line "clk period" "$period ns"
+
+# ==================================================================
+# Objects
+# ==================================================================
+
+set first_stage  [get_cells -quiet {u_core_reset.reset_stage1_n*}]
+set second_stage [get_cells -quiet {u_core_reset.reset_stage2_n*}]
+set srams        [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_sram*"]
+set sram_inputs  [get_pins -quiet -of_objects $srams -filter "direction == input"]
+set data_pins    [get_pins -quiet */D]
+
+set control_pins {}
+foreach pin $sram_inputs {
+    if {[regexp {/(csb0|web0|csb1)$} [get_full_name $pin]]} {
+        lappend control_pins $pin
+    }
+}
+
+set found_all 1
+foreach {name objects} [list "first stage" $first_stage "second stage" $second_stage "SRAM" $srams \
+                            "SRAM input" $sram_inputs "SRAM control pin" $control_pins "register D pin" $data_pins] {
+    if {[llength $objects] == 0} {
+        result input "pattern" 0 "no $name found"
+        set found_all 0
+    }
+}
+if {!$found_all} {
+    finish
+}
+if {[llength $control_pins] != 3 * [llength $srams]} {
+    result input "SRAM control pins" 0 "[llength $control_pins] csb0, web0 and csb1 pins on [llength $srams] SRAMs"
+    finish
+}
+
+set first_stage_data {}
+foreach cell $first_stage {
+    lappend first_stage_data [get_full_name $cell]/D
+}
+set sram_names [lmap pin $sram_inputs {get_full_name $pin}]
+set register_cells {}
+foreach cell [all_registers -cells] {
+    dict set register_cells [get_full_name $cell] 1
+}
+
+info_line "reset synchronizer" "[llength $first_stage] first stage, [llength $second_stage] second stage flops"
+info_line "SRAMs" "[llength $srams], [llength $sram_inputs] input pins, [llength $control_pins] chip select and write enable pins"
+
+# ==================================================================
+# (a) Pins reached from rst_n
+# ==================================================================
+
+# With the clear arcs enabled, a path from rst_n that goes past the
+# first stage's data pin can only pass through an asynchronous clear.
+set ends [find_timing_paths -from [get_ports rst_n] -unconstrained -path_delay max \
+              -group_path_count 1000000 -endpoint_path_count 1]
+
+set reached_first {}
+set reached_sram  {}
+set reached_flop  {}
+set reached_other {}
+foreach end $ends {
+    set name [get_full_name [get_property $end endpoint]]
+    if {$name in $first_stage_data} {
+        lappend reached_first $name
+    } elseif {$name in $sram_names} {
+        lappend reached_sram $name
+    } elseif {[dict exists $register_cells [string range $name 0 [string last / $name]-1]]} {
+        lappend reached_flop $name
+    } else {
+        lappend reached_other $name
+    }
+}
+set reached_first [lsort -unique $reached_first]
+set reached_sram  [lsort -unique $reached_sram]
+set reached_flop  [lsort -unique $reached_flop]
+set reached_other [lsort -unique $reached_other]
+
+result a "rst_n reaches first stage only" \
+    [expr {[llength $reached_first] > 0 && [llength $reached_sram] == 0 && [llength $reached_flop] == 0}] \
+    "[llength $reached_first] first stage D, [llength $reached_sram] SRAM input and [llength $reached_flop] other register pins"
+set reached_control [lsearch -all -inline -regexp $reached_sram {/(csb0|web0|csb1)$}]
+foreach name [concat [lrange $reached_control 0 2] [lrange $reached_flop 0 1]] {
+    puts "      reached $name"
+}
+if {[llength $reached_other] > 0} {
+    info_line "rst_n other endpoints" "[llength $reached_other], such as [lindex $reached_other 0]"
+}
+
+# ==================================================================
+# (b) and (c) Second stage to the SRAM controls
+# ==================================================================
+
+# Worst path end from the second stage to each pin of a list, as a
+# dict of endpoint name and path end
+proc worst_ends {pins path_delay corner} {
+    set worst {}
+    foreach end [find_timing_paths -from $::second_stage -to $pins -path_delay $path_delay -corner $corner \
+                     -group_path_count 1000000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $end endpoint]]
+        if {![dict exists $worst $name] || [get_property $end slack] < [get_property [dict get $worst $name] slack]} {
+            dict set worst $name $end
+        }
+    }
+    return $worst
+}
+
+proc worst_of {ends} {
+    set worst ""
+    dict for {name end} $ends {
+        if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} {
+            set worst $end
+        }
+    }
+    return $worst
+}
+
+# A write enable that no cleared register drives does not move in
+# reset (the configuration write flag has no reset), so it may have no
+# path. Every chip select must have one.
+set control_names [lmap pin $control_pins {get_full_name $pin}]
+foreach {item check path_delay corner} {b setup max slow c hold min fast} {
+    set ends     [worst_ends $control_pins $path_delay $corner]
+    set missing  {}
+    set constant {}
+    foreach name $control_names {
+        if {[dict exists $ends $name]} {
+            continue
+        } elseif {[string match */web0 $name]} {
+            lappend constant $name
+        } else {
+            lappend missing $name
+        }
+    }
+    set worst [worst_of $ends]
+    if {$worst eq ""} {
+        result $item "$check to SRAM controls, $corner" 0 "no path from the second stage"
+        continue
+    }
+    set slack  [get_property $worst slack]
+    set detail [format "worst slack %.3f ns at %s, %d of %d pins timed" $slack \
+                    [get_full_name [get_property $worst endpoint]] [dict size $ends] [llength $control_names]]
+    result $item "$check to SRAM controls, $corner" [expr {$slack >= 0.0 && [llength $missing] == 0}] $detail
+    foreach name $missing {
+        puts "      no path to chip select $name"
+    }
+    if {$item eq "b" && [llength $constant] > 0} {
+        info_line "write enables not in reset" [join [lmap name $constant {file dirname $name}] {, }]
+    }
+    dict set worst_paths $item [list $path_delay $corner [get_property $worst endpoint]]
+}
+
+# ==================================================================
+# Information
+# ==================================================================
+
+# Addresses and data are ignored while the chip selects are inactive,
+# so the setup slacks are shown but not judged. The hold slack to every
+# SRAM input is shown too, because a write that the SRAM latches on
+# the edge that launches the reset needs its address and data held.
+foreach {check name pins path_delay corner} [list \
+        setup "SRAM inputs"     $sram_inputs max slow \
+        setup "register D pins" $data_pins   max slow \
+        hold  "SRAM inputs"     $sram_inputs min fast] {
+    set worst [worst_of [worst_ends $pins $path_delay $corner]]
+    if {$worst eq ""} {
+        info_line "$check to $name, $corner" "no path from the second stage"
+    } else {
+        info_line "$check to $name, $corner" [format "worst slack %.3f ns at %s" [get_property $worst slack] \
+                                                [get_full_name [get_property $worst endpoint]]]
+    }
+}
+
+# ==================================================================
+# Worst paths
+# ==================================================================
+
+if {[info exists worst_paths]} {
+    dict for {item path} $worst_paths {
+        lassign $path path_delay corner endpoint
+        puts "\nworst path of ($item)"
+        report_checks -from $second_stage -to $endpoint -path_delay $path_delay -corner $corner \
+            -fields {fanout} -digits 3
+    }
+}
+
+finish
