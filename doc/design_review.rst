@@ -151,8 +151,8 @@ lesser doubts.
      - The core reset is asserted while a packet is presented on the east
        port.
      - Low
-     - ``east_valid`` and ``east_data`` are cleared at once and the packet is
-       lost.
+     - ``east_valid`` and ``east_data`` are cleared at the second rising
+       edge of ``clk`` after ``rst_n`` falls, and the packet is lost.
      - bench run test=core_reset
    * - L5
      - A spike from another tile reaches the tile after the barrier that
@@ -176,3 +176,59 @@ lesser doubts.
      - The tile takes 2% and the chip grid 1%, as the project's assumption,
        measured from the points where the chip grid joins the tile.
      - sign-off IR-drop check
+
+Second reading
+==============
+
+A later reading of the plan and the requirements, with no run, gave the
+cases below. Each one holds for the plan as written. The table gives the
+state of the design when the case was run and the test that now shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R15
+     - Updates to slots 2 and 3 of one compartment share an accumulator word.
+       The second one's read is latched on the edge of the first one's
+       write, and forwarding that also compares the half finds no match, so
+       the second weight is added to undefined data.
+     - High
+     - Already in the design since R2. The bank reads, adds and writes whole
+       words and forwards on the word address alone, at distances 1 to 3.
+     - bench run test=forwarding (both halves of one word at bank
+       distances 1 to 6, either half first, all four banks), wrapper
+       assertion
+   * - R16
+     - A positive current or voltage whose loss truncates to 0 never decays
+       (u stays at 9 with du = 410), so one input of 100 makes a compartment
+       with dv = 41 and threshold 500 spike about every 75 steps for ever.
+     - High
+     - The loss of a positive value is rounded up, so both signs decay to 0
+       and a decay of 0 still holds the value. Specification, section 6,
+       and the reference model were changed with the RTL.
+     - bench run test=decay
+   * - R17
+     - The core reset falls just before a clock edge while an SRAM write is
+       latched. Address, data and enables clear at different times inside the
+       macro's setup and hold window, and a state word that the reset must
+       keep is overwritten.
+     - High
+     - The core reset is synchronized on assertion too. The registers that
+       reach an SRAM select have a reset branch of their own, bounded from
+       the synchronizer, and the paths from its edge through the clear pins
+       to the SRAM selects and write enables are timed.
+     - reset timing check (``make check-reset-timing``), four-state reset
+       simulation (``make reset-x``)
+   * - R18
+     - A response written with hop count 0 is consumed by the next tile as a
+       command, so the master never sees the first tile's response.
+     - High
+     - Already in the design. A RESPONSE is forwarded unchanged whatever its
+       hop count (Interface, section 4.2).
+     - two-tile ring simulation (``make ring-pair``)

@@ -229,15 +229,15 @@ its state.
 View       Content                                               Make target       State
 =========  ====================================================  ================  ======================
 GDS        Routed layout merged with the cell and SRAM layouts   ``pnr-gds``       Built for the base
-                                                                                   (Record 7)
+                                                                                   (Record 8)
 LEF        Abstract with outline, pins, supply straps and                          Not built yet
            obstructions
 Liberty    Timing model at the slow corner (ss, 1.60 V, 100 C)                     Not built yet
            and the fast corner (ff, 1.95 V, -40 C)
 Netlist    Routed Verilog with the scan chains, without taps     ``pnr-fix``       Built for the base
-                                                                                   (Record 7)
+                                                                                   (Record 8)
 SPEF       Parasitics extracted from the routed layout, slow     ``pnr-fix``       Built for the base
-           and fast                                                                (Record 7)
+           and fast                                                                (Record 8)
 SDC        Constraints by mode (``TILE_MODE`` func or shift),    source file       In place
            with ``CLK_PERIOD`` at 13.157 or 12.658 ns
 =========  ====================================================  ================  ======================

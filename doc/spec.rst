@@ -43,9 +43,9 @@ Sweep           At most 279 cycles from the barrier's west handshake to its
 Spike latency   9 edges from accumulator read to ``east_valid``
 Core clock      76 MHz base, 79 MHz after ECO, at ss, 1.60 V, 100 C
 Ring clock      20 MHz, asynchronous to the core clock
-Size            23,673 cells after synthesis, 30,934 after placement and
-                41,574 routed at depth 24 (Record 7), 9 SRAM macros, core
-                2.888 x 2.056 mm (Record 7)
+Size            23,839 cells after synthesis, 31,274 after placement and
+                43,448 routed at depth 24 (Record 8), 9 SRAM macros, core
+                2.888 x 2.056 mm (Record 8)
 ==============  ============================================================
 
 Two revisions are delivered. The 76 MHz revision goes to the first tapeout.
@@ -145,8 +145,11 @@ Figure                                     Cells       Record
 Tile after synthesis, depth 24             23,801      Record 4
 Tile after placement repair, depth 24      34,828      Record 4
 Tile after synthesis, frozen RTL           23,673      Record 7
-Tile after placement, final flow           30,934      Record 7
-Tile routed, final flow                    41,574      Record 7
+Tile after placement, flow of Record 7     30,934      Record 7
+Tile routed, flow of Record 7              41,574      Record 7
+Tile after synthesis, review fixes         23,839      Record 8
+Tile after placement, flow of Record 8     31,274      Record 8
+Tile routed, flow of Record 8              43,448      Record 8
 ``nt_integrate``, first RTL at depth 16    14,538      Record 1
 ``nt_sweep``, first RTL at depth 16        8,936       Record 1
 Ring stage and handshake, first RTL        about 720   Record 1
@@ -231,7 +234,7 @@ The compares are made between the queue's head register and the issue, read
 and add stages of the bank, and the one-hot selects they give are
 registered. The loop from S1 through the four-input select, the 16-bit prefix
 adder and the saturation back to S1 is one full cycle, and it is one of the
-paths named in section 9.2.
+paths named in section 9.3.
 
 3.4 Sweep
 ---------
@@ -578,11 +581,12 @@ depth is set to 24, whose placed count comes nearest the planned 35,000
 cells (172 cells away, against 326 at depth 32). The two placed counts
 differ by less than placement repair moves them between runs. With the
 final flow (a tie cell for each load, repair at the base period) the placed
-count at depth 24 fell to 30,934 (Record 7), so the planned 35,000 is missed
-and listed as an open item. At the next
-lower depth, 16, the rate is 3.69. The rate stays well above 2.5 even at depth 8, because each
-queue takes up to four entries in a cycle and its head leaves in every
-cycle, so the queues rarely fill on random traffic. Between depths 24 and 32
+count at depth 24 fell to 30,934 (Record 7) and is 31,274 with the flow of
+Record 8, so the planned 35,000 is missed and listed as an open item. At
+the next lower depth, 16, the rate is 3.69. The rate stays well above 2.5
+even at depth 8, because each queue takes up to four entries in a cycle and
+its head leaves in every cycle, so the queues rarely fill on random
+traffic. Between depths 24 and 32
 the synthesized tile grows by about 430 cells for each place added to the
 four queues.
 
@@ -692,36 +696,42 @@ which face each other on their port 1 faces across a channel of 211.36 um,
 halos included. In the east column the two state SRAMs face each other on
 their port 1 faces across a channel of 603.00 um.
 
-The centre column stacks four banks of 416.54 um in 2050.88 um, which leaves
-384.72 um for its five channels. The channel between ``accum_ram1`` and
-``accum_ram2`` holds the write ports of both banks and takes the whole
-height left over the minimum channels. Moving the top edges onto the SRAM
-pitch then shifts a few micrometres between the channels. The stack from
-north to south is given below, with the halos counted in the channels.
+The centre column stacks four banks of 416.54 um in the core height. On
+the core of Record 8 (2056.32 um) that leaves 390.16 um for its five
+channels. Each channel gets its minimum, and the write channel between
+``accum_ram1`` and ``accum_ram2``, which holds the write ports of both
+banks, takes half of what is left over, the two read channels a quarter
+each (Record 6). Moving the top edges onto the SRAM pitch then shifts a few
+micrometres between the channels. The stack from north to south is given
+below, with the halos counted in the channels.
 
 =====================================  ===========  ===========
 Row                                    Height (um)  Orientation
 =====================================  ===========  ===========
-End channel (port 0 of bank 0)         66.86
+End channel (port 0 of bank 0)         72.30
 ``accum_ram0``                         416.54       MX
-Read channel of banks 0 and 1          73.36
+Read channel of banks 0 and 1          80.26
 ``accum_ram1``                         416.54       R0
-Write channel of banks 1 and 2         100.96
+Write channel of banks 1 and 2         87.16
 ``accum_ram2``                         416.54       MX
-Read channel of banks 2 and 3          73.36
+Read channel of banks 2 and 3          80.26
 ``accum_ram3``                         416.54       R0
 End channel (port 0 of bank 3)         70.18
-Total                                  2050.88
+Total                                  2056.32
 =====================================  ===========  ===========
 
 The lanes and the scatter queues sit at the height of the write channel, in
 the middle of the bank column, so the four paths from the queues to the banks
 are of similar length. The capture flops of the ``dout0`` and ``dout1``
 outputs sit within about 100 um of their pins, because the outputs drive at
-most 27.6 fF. The placer runs at a target density of 0.30, with soft
-blockages 30 um deep at the mouths of the channels between stacked macros,
-which cut the overflow of the global route estimate by about three quarters
-(Record 2).
+most 27.6 fF. The ``dout0`` capture registers of each SRAM are held there by
+an exclusive fence five rows deep along the face that carries the pins,
+because the placer had put the banks' configuration capture registers west
+of the centre column, where their inputs and outputs both crossed the mouth
+of the write channel (Record 8). The placer runs at a target density of
+0.25, with soft blockages 30 um deep at the mouths of the channels between
+stacked macros, which cut the overflow of the global route estimate by about
+three quarters (Records 2 and 8).
 
 8.3 Pins and routing layers
 ---------------------------
@@ -747,7 +757,22 @@ test enable tied to ``scan_en``. There is one gate for each scatter queue
 place (96 at depth 24), each profile table word (32), the entry register of
 each unpack lane (4) and each update pipeline (2).
 
-9.2 Budgets
+9.2 Core reset tree
+-------------------
+
+The core reset leaves its synchronizer on a ``clk`` edge (section 2), and
+the registers whose outputs reach an SRAM chip select or write enable
+through logic must clear early enough for those pins to settle before the
+next edge. Their 26 clear and preset pins form a branch of their own, split
+from the other 2,196 at the synchronizer after the first placement, and
+the flow bounds the branch to 5.0 ns from the synchronizer's clock pin,
+recovery time and clock uncertainty included. The registers then have more
+than 7 ns of the 12.658 ns period to their SRAM pins, where they need up to
+5.2 ns. The rest of the tree is judged only by the recovery and removal
+checks of its release. The timing of the assertion, through the clear and
+preset arcs, is checked by the project's reset timing check (Record 8).
+
+9.3 Budgets
 -----------
 
 The RTL is pipelined for the 79 MHz period, so that the base closes with
