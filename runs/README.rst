@@ -106,3 +106,13 @@ yet committed names the commit that first held them.
      - 0
      - 41,574 cells
      - Record 7
+   * - 8
+     - ``1f87a27``
+     - sign-off
+     - +1.33
+     - 0
+     - +0.17
+     - 0
+     - 0
+     - 43,448 cells
+     - Record 8
