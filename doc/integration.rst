@@ -230,10 +230,10 @@ View       Content                                               Make target    
 =========  ====================================================  ================  ======================
 GDS        Routed layout merged with the cell and SRAM layouts   ``pnr-gds``       Built for the base
                                                                                    (Record 8)
-LEF        Abstract with outline, pins, supply straps and                          Not built yet
-           obstructions
-Liberty    Timing model at the slow corner (ss, 1.60 V, 100 C)                     Not built yet
-           and the fast corner (ff, 1.95 V, -40 C)
+LEF        Abstract with outline, pins, supply straps and        ``views``         Built for the base
+           obstructions                                                            (Record 8)
+Liberty    Timing model at the slow corner (ss, 1.60 V, 100 C)   ``views``         Built for the base
+           and the fast corner (ff, 1.95 V, -40 C)                                 (Record 8)
 Netlist    Routed Verilog with the scan chains, without taps     ``pnr-fix``       Built for the base
                                                                                    (Record 8)
 SPEF       Parasitics extracted from the routed layout, slow     ``pnr-fix``       Built for the base
@@ -242,9 +242,18 @@ SDC        Constraints by mode (``TILE_MODE`` func or shift),    source file    
            with ``CLK_PERIOD`` at 13.157 or 12.658 ns
 =========  ====================================================  ================  ======================
 
-The LEF and Liberty views have no make target yet. The placed netlist and
-DEF after scan stitching (``pnr-scan``) exist and are what Record 2
-measured, but they have no clock tree and are not hand-off views. The SDC
+``make views`` writes the LEF and the two Liberty views into
+``build/pnr/views``. Each timing view is written in a session with only its
+own corner loaded, because with both corners loaded a fast view takes the
+slow clock-to-output delays and hides hold misses at the chip level. The
+timing views are written from the constraints without their
+``set_driving_cell`` line, which the model would otherwise count into
+every arc, and give the clock insertion delay as the clock tree path (about
+5.0 ns at the slow and 1.8 ns at the fast corner on the layout of Record
+8). The views are built, not committed, and were read back only by
+inspection. The placed netlist and DEF after scan stitching (``pnr-scan``)
+exist and are what Record 2 measured, but they have no clock tree and are
+not hand-off views. The SDC
 takes the mean clock arrival of section 6 from a Tcl procedure of the
 sign-off environment, which the chip flow must provide or replace with the
 latencies of the tile's Liberty views.
