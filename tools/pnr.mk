@@ -225,6 +225,36 @@ check-reset-timing-fails:
 	@echo "check-reset-timing-fails: PASS, setup to the SRAM controls (b) failed at a $(RESET_FAILS_PERIOD) ns period"
 
 # ==================================================================
+# Views for chip integration
+# ==================================================================
+
+# The abstract and a timing view for each corner, each written by a
+# laypnr session of its own. The timing views read the constraints
+# without set_driving_cell, which the model would count into every arc.
+HANDOFF_DIR   := $(PNR_DIR)/views
+HANDOFF_SDC   := $(HANDOFF_DIR)/neuro_tile_views.sdc
+HANDOFF_FILES := $(HANDOFF_DIR)/neuro_tile.lef $(HANDOFF_DIR)/neuro_tile_slow.lib $(HANDOFF_DIR)/neuro_tile_fast.lib
+
+.PHONY: views
+
+views: $(HANDOFF_FILES)
+
+$(HANDOFF_SDC): $(PNR_SDC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@.next
+	@! grep -q set_driving_cell $@.next || { echo "$@: a set_driving_cell line is left"; exit 1; }
+	mv -f $@.next $@
+
+$(HANDOFF_DIR)/neuro_tile.lef: export VIEW := lef
+$(HANDOFF_DIR)/neuro_tile.lef: $(PNR_DIR)/7_fix.odb flow/views.tcl
+	$(call pnr_stage,views,view_lef)
+
+$(HANDOFF_DIR)/neuro_tile_%.lib: export VIEW = $*
+$(HANDOFF_DIR)/neuro_tile_%.lib: export VIEW_SDC = $(HANDOFF_SDC)
+$(HANDOFF_DIR)/neuro_tile_%.lib: $(PNR_DIR)/7_fix.odb flow/views.tcl $(HANDOFF_SDC)
+	$(call pnr_stage,views,view_$*)
+
+# ==================================================================
 # Picture
 # ==================================================================
 
