@@ -178,6 +178,15 @@ hand-off views are not made.
 6. Clean checkout
 =================
 
-``make signoff`` was started from a clean checkout of the commit that holds
-this record and ``runs/signoff.csv``. Its result is added here when it
-ends.
+``make signoff`` was run from a clean checkout of commit ``cde01d6``, which
+holds this record and ``runs/signoff.csv``, in a folder beside the lock. It
+rebuilt every stage to GDS, passed the project's own checks on the routed
+layout and ended in SIGNOFF PASS with 30 checks passed, lock and record
+included, in 50 minutes of sign-off. Its figures equal those of section 4.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS neuro_tile: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
