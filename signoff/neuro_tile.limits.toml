@@ -86,6 +86,13 @@ min = 2.5
 figure = "bench_sweep_cycles"
 max = 279
 
+# Outline at the starting utilization of 45%, fixed at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"
+min = 6.0e6
+max = 6.1e6
+
 [routing]
 top_layer = "met5"
 
