@@ -219,12 +219,13 @@ state of the design when the case was run and the test that now shows it.
        macro's setup and hold window, and a state word that the reset must
        keep is overwritten.
      - High
-     - The core reset is synchronized on assertion too. The registers that
-       reach an SRAM select have a reset branch of their own, bounded from
-       the synchronizer, and the paths from its edge through the clear pins
-       to the SRAM selects and write enables are timed.
-     - reset timing check (``make check-reset-timing``), four-state reset
-       simulation (``make reset-x``)
+     - The core reset is synchronized on assertion too, and the synchronized
+       reset gates both chip selects of every SRAM wrapper, so the selects
+       rise on a data path that sign-off times. The first fix, a bounded
+       reset branch to the select registers, timed through their clear
+       pins by an own check, was replaced by the gates (R19).
+     - sign-off timing of the select gates, four-state reset simulation
+       (``make reset-x``)
    * - R18
      - A response written with hop count 0 is consumed by the next tile as a
        command, so the master never sees the first tile's response.
@@ -232,3 +233,101 @@ state of the design when the case was run and the test that now shows it.
      - Already in the design. A RESPONSE is forwarded unchanged whatever its
        hop count (Interface, section 4.2).
      - two-tile ring simulation (``make ring-pair``)
+
+Reading of the reset change
+===========================
+
+The change that makes the synchronized core reset gate the SRAM selects
+(R17) was read by one reader who had not made it, with the requirements,
+the reset sections of the Specification and the Interface, and the change.
+The clock edges of each case were worked through by hand, and the layout
+of Record 8 was timed with the clear arcs enabled for the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R19
+     - ``rst_n`` falls well before an edge, or inside the first flop's window
+       so that E0 moves one edge later. At E0 an accumulator write, a sweep
+       read, a configuration write and a read and write of one word are
+       latched while the registers behind them start to clear.
+     - High
+     - Already in the design. E0 is an ordinary edge at every SRAM pin,
+       because the select gates see the reset fall only after it. The
+       selects rise on a timed path before E1 and stay high up to the release
+       edge. One word is never read and written on one edge (R7, R15). On
+       the layout of Record 8 the clear arcs reach an SRAM input with a hold
+       slack of +0.84 ns at the fast corner (``accum_ram2`` ``din0``).
+     - four-state reset simulation (``make reset-x``), sign-off timing of
+       the select paths, reset timing check (b) for the hold at E0
+   * - R20
+     - A core reset while the east port presents a packet and the west
+       router offers one. On the layout of Record 8 the clear arcs reach
+       ``east_data[13]`` 9.7 ns, ``west_ready`` 8.8 ns and ``east_valid``
+       8.5 ns after E0, where 6.56 ns is left at 12.658 ns. The routers
+       sample them changing at E1 and can take a partly cleared packet or
+       send a west packet into the reset.
+     - High
+     - Fixed. The synchronized reset gates the 34 mesh outputs as it gates
+       the SRAM selects, so they fall on data paths that sign-off times
+       against the port budgets and are low at E1. The ports still change
+       at the second edge, as the documents give.
+     - sign-off timing of the mesh outputs, reset timing check (b) for the
+       hold at E0, four-state reset simulation
+   * - R21
+     - The synchronizer rises at edge R while a ring command waits. The
+       registers leave their clear at different times before R+1, and a
+       select could open on a partly released enable.
+     - Medium
+     - Already in the design. Every enable comes from a register that is
+       still cleared at R (``cfg_valid``, ``acc_clear``, ``stage_valid``,
+       ``sweep_read`` and the valids), so all selects stay high at R+1, and
+       recovery and removal are timed. ``core_alive`` rises at R+1 at the
+       earliest, so a command reaches an SRAM at R+4 or later, and run is
+       clear until the master sets it.
+     - bench run test=core_reset (a command in the first cycle after the
+       release, writes across it), sign-off timing
+   * - R22
+     - Power-up with ``rst_n`` low and every core register unknown.
+     - Medium
+     - Already in the design. Until E0 the synchronizer output is unknown
+       and the SRAMs may be written, as the specification allows. From E0
+       the selects are high whatever the enables hold, and at the release
+       the enables are cleared.
+     - four-state reset simulation of the RTL and the netlist (``make
+       reset-x``)
+   * - R23
+     - ``rst_n`` is low at one rising edge only, fewer than the three
+       allowed.
+     - Low
+     - Already in the design. The synchronizer stretches the sample to one
+       whole cycle, the selects are high at the release edge and every clear
+       pin is held for about a period, so the core is reset completely. A
+       pulse that no edge samples cleanly gives one cycle or none, so the
+       minimum stays at three edges.
+     - not run, the four-state simulation stops at three edges
+   * - R24
+     - Scan shift and capture with ``rst_n`` held at 1.
+     - Low
+     - The gates pass the enables as before, so the shifted enable registers
+       write random words into every SRAM. The Integration Notes, section 7,
+       now say that the SRAM contents are undefined after a scan test and
+       are loaded again over the ring.
+     - scan shift simulation, unchanged
+   * - R25
+     - A build from this checkout still splits the 26 SRAM-side clear pins
+       into a branch bounded at 5.0 ns, which the Specification, section
+       9.2, no longer describes, and the section cites a Record 9 that does
+       not exist.
+     - Low
+     - Fixed. Section 9.2 landed with the flow change that replaces the
+       branch by buffer trees for both resets, and with Record 9. The
+       assertion needs no bound through the clear pins, since the gates of
+       R17 and R20 carry it.
+     - reset timing check, sign-off timing

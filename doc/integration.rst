@@ -145,9 +145,10 @@ Reset           Domain        Assertion               Release
 Both resets pass through two-flop synchronizers inside the tile, so the chip
 can drive them from its reset logic without synchronizing them. The ring
 reset clears ``ring_out_valid`` at once, with no clock edge. The core reset
-is taken on a clock edge in both directions, because the core registers
-drive the SRAM pins and must not change inside the SRAMs' setup and hold
-window. ``clk`` must therefore run while ``rst_n`` is low, for at least
+is taken on a clock edge in both directions, and from that edge the
+synchronized reset holds every SRAM select off and the mesh outputs low
+along timed data paths, so that no SRAM latches an access and no mesh
+transfer takes place while the core registers clear. ``clk`` must therefore run while ``rst_n`` is low, for at least
 three rising edges, and ``west_ready``, ``east_valid`` and ``east_data``
 clear at the second of them. Each domain can be reset alone while the other
 runs on, and the ports in each case are given in the Interface, section 6.
@@ -213,6 +214,10 @@ so the resets must stay inactive for the shift to hold. ``scan_en`` also
 opens the clock gates, so gated flops shift as well. In functional mode
 ``scan_en`` is treated as static. It must change only while both clocks are
 stopped between shift and capture.
+
+The SRAM selects follow the shifted registers, so a scan test writes
+arbitrary words into every SRAM. Their contents are undefined after a scan
+test and must be loaded again over the ring.
 
 The RTL leaves ``scan_in`` unconnected and ties ``scan_out`` to 0, so only
 the layout netlist carries the chains. A chip simulation on the RTL sees

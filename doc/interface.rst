@@ -290,8 +290,8 @@ The core domain enters reset at the second rising edge of ``clk`` after
 ``rst_n`` falls and leaves it at the second rising edge after ``rst_n``
 rises (one edge later where ``rst_n`` changes inside the synchronizer's
 setup and hold window), so ``rst_n`` must be low for at least three rising edges of a running
-``clk``. An SRAM access latched before the reset takes effect completes, and
-none is latched after it. The reset clears CONTROL, TILE_ID, TIME_STEP, ERRORS and the
+``clk``. An SRAM access latched at or before the edge at which the reset
+takes effect completes, and none is latched after it. The reset clears CONTROL, TILE_ID, TIME_STEP, ERRORS and the
 profile table, and empties the input buffer, the FIFO, the pipelines, the
 egress queue and the pending vector. The contents of the nine SRAMs and the
 state of the ring stage survive.

@@ -87,12 +87,26 @@ rises. ``ring_rst_n`` asserts asynchronously. ``rst_n`` is synchronized in
 both directions, so the core domain enters reset at the second rising edge
 of ``clk`` after ``rst_n`` falls, or the third where ``rst_n`` falls inside
 the first flop's setup and hold window, and ``rst_n`` must stay low for at
-least three cycles of a running ``clk``. The core registers then clear within one
-clock period after that edge, and their paths to the SRAM chip selects and
-write enables are timed from it, so that no SRAM samples a partly cleared
-address or enable and the SRAM contents that a core reset keeps are not
-disturbed. After power-up the core registers are undefined until the core
-reset takes effect, and the SRAMs may be written in that time. Their
+least three cycles of a running ``clk``. Call the edge at which the core
+reset leaves its synchronizer E0. Every SRAM wrapper ANDs both chip-select
+enables with the synchronized reset, and the same reset gates the mesh
+outputs ``west_ready``, ``east_valid`` and ``east_data``. From E0 the selects
+rise and the mesh outputs fall along timed data paths from the
+synchronizer's second flop, settled before E1. The last access that any
+SRAM takes is the one it latches at E0, whose address, data and enables
+were launched at the edge before and are whole. At E1 and every later edge
+of the reset every select is high and both mesh ports are idle, so the SRAMs
+latch nothing and no transfer takes place while the core registers clear,
+and the SRAM contents that a core reset keeps are not disturbed. The core
+registers clear through their clear and preset pins after E0, at times that
+the gates make irrelevant outside the tile. Only their hold past E0 at the
+SRAM inputs and the mesh outputs matters, and the project's reset timing
+check judges it. At release the selects follow the enables again from the
+edge at which the synchronizer rises, and every enable is then low until
+the core starts work.
+
+After power-up the core registers are undefined until the core reset takes
+effect, and the SRAMs may be written in that time. Their
 contents are undefined after power-up in any case, and the ring master loads
 them after the reset. The ring stage drives no SRAM pin. A reset of one
 domain alone leaves the other running, as the Interface, section 6
@@ -760,17 +774,14 @@ each unpack lane (4) and each update pipeline (2).
 9.2 Core reset tree
 -------------------
 
-The core reset leaves its synchronizer on a ``clk`` edge (section 2), and
-the registers whose outputs reach an SRAM chip select or write enable
-through logic must clear early enough for those pins to settle before the
-next edge. Their 26 clear and preset pins form a branch of their own, split
-from the other 2,196 at the synchronizer after the first placement, and
-the flow bounds the branch to 5.0 ns from the synchronizer's clock pin,
-recovery time and clock uncertainty included. The registers then have more
-than 7 ns of the 12.658 ns period to their SRAM pins, where they need up to
-5.2 ns. The rest of the tree is judged only by the recovery and removal
-checks of its release. The timing of the assertion, through the clear and
-preset arcs, is checked by the project's reset timing check (Record 8).
+The core reset leaves its synchronizer on a ``clk`` edge (section 2). Its
+assertion reaches the SRAMs and the mesh ports only through the select
+gates of the wrappers and the gates on the mesh outputs, which are timed as
+data paths from the synchronizer's second flop. Its
+release is timed by the recovery and removal checks of the registers'
+clear and preset pins. Both resets are distributed as buffer trees that the
+flow builds after the clock tree, clustered by placement and bounded in
+their latest arrival at the slow corner (Record 9).
 
 9.3 Budgets
 -----------

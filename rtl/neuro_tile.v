@@ -54,6 +54,18 @@ module neuro_tile #(
     .reset_out_n (ring_reset_n)
   );
 
+  // The mesh outputs are held off by the synchronized core reset, a
+  // timed data path, so that they settle before the edge after the reset
+  // takes effect. The registers behind them clear later, through their
+  // clear pins, which static timing does not follow.
+  wire        west_ready_core;
+  wire [31:0] east_data_core;
+  wire        east_valid_core;
+
+  assign west_ready = west_ready_core & core_reset_n;
+  assign east_data  = east_data_core & {32{core_reset_n}};
+  assign east_valid = east_valid_core & core_reset_n;
+
   // ----------------------------------------------------------------
   // Configuration ring and handshake
   // ----------------------------------------------------------------
@@ -149,7 +161,7 @@ module neuro_tile #(
     .scan_en             (scan_en),
     .west_data           (west_data),
     .west_valid          (west_valid),
-    .west_ready          (west_ready),
+    .west_ready          (west_ready_core),
     .run                 (run),
     .integrate_enable    (integrate_enable),
     .barrier_pending     (barrier_pending),
@@ -177,8 +189,8 @@ module neuro_tile #(
     .clk                 (clk),
     .rst_n               (core_reset_n),
     .scan_en             (scan_en),
-    .east_data           (east_data),
-    .east_valid          (east_valid),
+    .east_data           (east_data_core),
+    .east_valid          (east_valid_core),
     .east_ready          (east_ready),
     .run                 (run),
     .integrate_enable    (integrate_enable),

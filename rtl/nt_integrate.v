@@ -114,6 +114,7 @@ module nt_integrate #(
 
   nt_sram_256x32 axon_map_ram (
     .clk          (clk),
+    .rst_n        (rst_n),
     .port0_enable (config_axon),
     .port0_write  (cfg_write),
     .port0_mask   (4'b1111),
@@ -164,6 +165,7 @@ module nt_integrate #(
 
   nt_sram_512x32 synapse_ram0 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .port0_enable (config_synapse0),
     .port0_write  (cfg_write),
     .port0_mask   (4'b1111),
@@ -177,6 +179,7 @@ module nt_integrate #(
 
   nt_sram_512x32 synapse_ram1 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .port0_enable (config_synapse1),
     .port0_write  (cfg_write),
     .port0_mask   (4'b1111),
@@ -306,6 +309,7 @@ module nt_integrate #(
 
   nt_sram_512x32 accum_ram0 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .port0_enable (bank0_port0_enable),
     .port0_write  (bank0_port0_write),
     .port0_mask   (bank0_port0_mask),
@@ -360,6 +364,7 @@ module nt_integrate #(
 
   nt_sram_512x32 accum_ram1 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .port0_enable (bank1_port0_enable),
     .port0_write  (bank1_port0_write),
     .port0_mask   (bank1_port0_mask),
@@ -414,6 +419,7 @@ module nt_integrate #(
 
   nt_sram_512x32 accum_ram2 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .port0_enable (bank2_port0_enable),
     .port0_write  (bank2_port0_write),
     .port0_mask   (bank2_port0_mask),
@@ -468,6 +474,7 @@ module nt_integrate #(
 
   nt_sram_512x32 accum_ram3 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .port0_enable (bank3_port0_enable),
     .port0_write  (bank3_port0_write),
     .port0_mask   (bank3_port0_mask),

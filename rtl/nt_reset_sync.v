@@ -17,9 +17,9 @@ module nt_reset_sync #(
 
   generate
     if (SYNC_ASSERT) begin : g_sync_assert
-      // Assertion is taken on a clock edge too. Every register of the
-      // domain then clears within one period of that edge, so no SRAM
-      // pin changes inside its setup and hold window.
+      // Assertion is taken on a clock edge too, so that the SRAM selects
+      // and the mesh outputs, which the synchronized reset gates, change
+      // on timed paths from that edge.
       always @(posedge clk) begin
         reset_stage1_n <= reset_in_n;
         reset_stage2_n <= reset_stage1_n;

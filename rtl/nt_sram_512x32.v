@@ -4,6 +4,7 @@
 
 module nt_sram_512x32 (
   input  wire        clk,
+  input  wire        rst_n,
 
   input  wire        port0_enable,
   input  wire        port0_write,
@@ -17,16 +18,22 @@ module nt_sram_512x32 (
   output wire [31:0] port1_rdata
 );
 
+  // The selects are held off by the synchronized core reset, a timed
+  // data path. The last access that a macro takes before a core reset
+  // is the one on the edge at which the reset leaves its synchronizer.
+  wire select0_n = !(port0_enable && rst_n);
+  wire select1_n = !(port1_enable && rst_n);
+
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
-    .csb0   (!port0_enable),
+    .csb0   (select0_n),
     .web0   (!port0_write),
     .wmask0 (port0_mask),
     .addr0  (port0_addr),
     .din0   (port0_wdata),
     .dout0  (port0_rdata),
     .clk1   (clk),
-    .csb1   (!port1_enable),
+    .csb1   (select1_n),
     .addr1  (port1_addr),
     .dout1  (port1_rdata)
   );

@@ -118,6 +118,7 @@ module nt_sweep (
 
   nt_sram_256x32 state_ram0 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .port0_enable (state_write || state_clear || cfg_state0),
     .port0_write  (state_write || state_clear || (cfg_state0 && cfg_write)),
     .port0_mask   (4'hF),
@@ -131,6 +132,7 @@ module nt_sweep (
 
   nt_sram_256x32 state_ram1 (
     .clk          (clk),
+    .rst_n        (rst_n),
     .port0_enable (state_write || state_clear || cfg_state1),
     .port0_write  (state_write || state_clear || (cfg_state1 && cfg_write)),
     .port0_mask   (4'hF),
