@@ -1,11 +1,11 @@
 # ------------------------------------------------------------------
-# check_reset_timing.tcl  Core reset assertion paths to the SRAMs
+# check_reset_timing.tcl  Core reset assertion through the clear pins
 # ------------------------------------------------------------------
 
 # Runs from the repository root in the router. tools/pnr.mk names the
 # database (RESET_TIMING_DB), the slow and fast SPEF of a routed
 # layout (RESET_TIMING_SPEF, empty for a placed one) and, to show a
-# failure, another clock period (RESET_TIMING_PERIOD).
+# failure, a hold uncertainty (RESET_TIMING_HOLD_UNCERTAINTY).
 
 source flow/config.tcl
 
@@ -81,6 +81,10 @@ if {[llength $spef_files] == 2} {
 
 set ::CLK_PERIOD $period
 read_sdc $sdc_file
+if {[info exists ::env(RESET_TIMING_HOLD_UNCERTAINTY)] && $::env(RESET_TIMING_HOLD_UNCERTAINTY) ne ""} {
+    set_clock_uncertainty -hold $::env(RESET_TIMING_HOLD_UNCERTAINTY) [all_clocks]
+    info_line "hold uncertainty" "$::env(RESET_TIMING_HOLD_UNCERTAINTY) ns"
+}
 
 info_line "layout" "$database_file ($mode)"
 info_line "clk period" "$period ns"
@@ -95,26 +99,17 @@ set srams        [get_cells -quiet -hierarchical -filter "ref_name =~ sky130_sra
 set sram_inputs  [get_pins -quiet -of_objects $srams -filter "direction == input"]
 set data_pins    [get_pins -quiet */D]
 
-set control_pins {}
-foreach pin $sram_inputs {
-    if {[regexp {/(csb0|web0|csb1)$} [get_full_name $pin]]} {
-        lappend control_pins $pin
-    }
-}
+set mesh_outputs [get_ports -quiet {west_ready east_data* east_valid}]
 
 set found_all 1
 foreach {name objects} [list "first stage" $first_stage "second stage" $second_stage "SRAM" $srams \
-                            "SRAM input" $sram_inputs "SRAM control pin" $control_pins "register D pin" $data_pins] {
+                            "SRAM input" $sram_inputs "mesh output" $mesh_outputs "register D pin" $data_pins] {
     if {[llength $objects] == 0} {
         result input "pattern" 0 "no $name found"
         set found_all 0
     }
 }
 if {!$found_all} {
-    finish
-}
-if {[llength $control_pins] != 3 * [llength $srams]} {
-    result input "SRAM control pins" 0 "[llength $control_pins] csb0, web0 and csb1 pins on [llength $srams] SRAMs"
     finish
 }
 
@@ -129,7 +124,8 @@ foreach cell [all_registers -cells] {
 }
 
 info_line "reset synchronizer" "[llength $first_stage] first stage, [llength $second_stage] second stage flops"
-info_line "SRAMs" "[llength $srams], [llength $sram_inputs] input pins, [llength $control_pins] chip select and write enable pins"
+info_line "SRAMs" "[llength $srams], [llength $sram_inputs] input pins"
+info_line "mesh outputs" "[llength $mesh_outputs]"
 
 # ==================================================================
 # (a) Pins reached from rst_n
@@ -164,8 +160,7 @@ set reached_other [lsort -unique $reached_other]
 result a "rst_n reaches first stage only" \
     [expr {[llength $reached_first] > 0 && [llength $reached_sram] == 0 && [llength $reached_flop] == 0}] \
     "[llength $reached_first] first stage D, [llength $reached_sram] SRAM input and [llength $reached_flop] other register pins"
-set reached_control [lsearch -all -inline -regexp $reached_sram {/(csb0|web0|csb1)$}]
-foreach name [concat [lrange $reached_control 0 2] [lrange $reached_flop 0 1]] {
+foreach name [concat [lrange $reached_sram 0 2] [lrange $reached_flop 0 1]] {
     puts "      reached $name"
 }
 if {[llength $reached_other] > 0} {
@@ -173,8 +168,14 @@ if {[llength $reached_other] > 0} {
 }
 
 # ==================================================================
-# (b) and (c) Second stage to the SRAM controls
+# (b) Hold from the second stage
 # ==================================================================
+
+# The SRAM selects and the mesh outputs are gated by the synchronized
+# reset, and sign-off times those gates. What it does not time is the
+# clear arcs of the registers behind the other SRAM inputs: a word
+# latched on the edge that launches the reset needs its address and
+# data held past that edge, and so do the mesh outputs.
 
 # Worst path end from the second stage to each pin of a list, as a
 # dict of endpoint name and path end
@@ -200,39 +201,16 @@ proc worst_of {ends} {
     return $worst
 }
 
-# A write enable that no cleared register drives does not move in
-# reset (the configuration write flag has no reset), so it may have no
-# path. Every chip select must have one.
-set control_names [lmap pin $control_pins {get_full_name $pin}]
-foreach {item check path_delay corner} {b setup max slow c hold min fast} {
-    set ends     [worst_ends $control_pins $path_delay $corner]
-    set missing  {}
-    set constant {}
-    foreach name $control_names {
-        if {[dict exists $ends $name]} {
-            continue
-        } elseif {[string match */web0 $name]} {
-            lappend constant $name
-        } else {
-            lappend missing $name
-        }
-    }
-    set worst [worst_of $ends]
-    if {$worst eq ""} {
-        result $item "$check to SRAM controls, $corner" 0 "no path from the second stage"
-        continue
-    }
-    set slack  [get_property $worst slack]
-    set detail [format "worst slack %.3f ns at %s, %d of %d pins timed" $slack \
-                    [get_full_name [get_property $worst endpoint]] [dict size $ends] [llength $control_names]]
-    result $item "$check to SRAM controls, $corner" [expr {$slack >= 0.0 && [llength $missing] == 0}] $detail
-    foreach name $missing {
-        puts "      no path to chip select $name"
-    }
-    if {$item eq "b" && [llength $constant] > 0} {
-        info_line "write enables not in reset" [join [lmap name $constant {file dirname $name}] {, }]
-    }
-    dict set worst_paths $item [list $path_delay $corner [get_property $worst endpoint]]
+set hold_ends [worst_ends [concat $sram_inputs $mesh_outputs] min fast]
+set worst     [worst_of $hold_ends]
+if {$worst eq ""} {
+    result b "hold to SRAM inputs and ports" 0 "no path from the second stage"
+} else {
+    set slack [get_property $worst slack]
+    result b "hold to SRAM inputs and ports" [expr {$slack >= 0.0}] \
+        [format "worst slack %.3f ns at %s, %d pins reached" $slack [get_full_name [get_property $worst endpoint]] \
+             [dict size $hold_ends]]
+    set worst_paths [dict create b [list min fast [get_property $worst endpoint]]]
 }
 
 # ==================================================================
@@ -240,13 +218,11 @@ foreach {item check path_delay corner} {b setup max slow c hold min fast} {
 # ==================================================================
 
 # Addresses and data are ignored while the chip selects are inactive,
-# so the setup slacks are shown but not judged. The hold slack to every
-# SRAM input is shown too, because a write that the SRAM latches on
-# the edge that launches the reset needs its address and data held.
+# so the setup slacks are shown but not judged.
 foreach {check name pins path_delay corner} [list \
-        setup "SRAM inputs"     $sram_inputs max slow \
-        setup "register D pins" $data_pins   max slow \
-        hold  "SRAM inputs"     $sram_inputs min fast] {
+        setup "SRAM inputs"     $sram_inputs  max slow \
+        setup "mesh outputs"    $mesh_outputs max slow \
+        setup "register D pins" $data_pins    max slow] {
     set worst [worst_of [worst_ends $pins $path_delay $corner]]
     if {$worst eq ""} {
         info_line "$check to $name, $corner" "no path from the second stage"
