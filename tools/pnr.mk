@@ -188,20 +188,22 @@ pnr-early: $(PNR_DIR)/4_scan.odb
 RESET_TIMING_STAGE  ?= 4_scan
 RESET_TIMING_SPEF   ?= $(if $(filter 4_scan,$(RESET_TIMING_STAGE)),,$(foreach corner,slow fast,$(PNR_DIR)/$(RESET_TIMING_STAGE)_$(corner).spef))
 RESET_TIMING_PERIOD ?=
+RESET_TIMING_HOLD_UNCERTAINTY ?=
 RESET_TIMING_LOG    ?= $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAGE).log
 RESET_TIMING_LIMIT  := 1800
 
-# At this period the setup check (b) from the second stage to the SRAM
-# chip selects must fail.
-RESET_FAILS_PERIOD  := 2.0
-RESET_FAILS_LOG     := $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAGE)_short.log
+# With this hold uncertainty the hold check (b) from the second stage
+# to the SRAM inputs and mesh outputs must fail.
+RESET_FAILS_HOLD    := 5.0
+RESET_FAILS_LOG     := $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAGE)_hold.log
 
 check-reset-timing:
 	@mkdir -p $(dir $(RESET_TIMING_LOG))
 	@echo "check-reset-timing: $(PNR_DIR)/$(RESET_TIMING_STAGE).odb $(RESET_TIMING_SPEF)"
 	@start=$$(date +%s); \
 	RESET_TIMING_DB=$(PNR_DIR)/$(RESET_TIMING_STAGE).odb RESET_TIMING_SPEF="$(RESET_TIMING_SPEF)" \
-	    RESET_TIMING_PERIOD=$(RESET_TIMING_PERIOD) timeout $(RESET_TIMING_LIMIT) \
+	    RESET_TIMING_PERIOD=$(RESET_TIMING_PERIOD) RESET_TIMING_HOLD_UNCERTAINTY=$(RESET_TIMING_HOLD_UNCERTAINTY) \
+	    timeout $(RESET_TIMING_LIMIT) \
 	    laypnr -no_init -threads $(PNR_THREADS) -exit scripts/check_reset_timing.tcl > $(RESET_TIMING_LOG) 2>&1; \
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -216,13 +218,13 @@ check-reset-timing:
 
 check-reset-timing-fails:
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-timing \
-	    RESET_TIMING_PERIOD=$(RESET_FAILS_PERIOD) RESET_TIMING_LOG=$(RESET_FAILS_LOG); \
-	then echo "check-reset-timing-fails: FAIL, the check passed at a $(RESET_FAILS_PERIOD) ns period"; exit 1; fi
+	    RESET_TIMING_HOLD_UNCERTAINTY=$(RESET_FAILS_HOLD) RESET_TIMING_LOG=$(RESET_FAILS_LOG); \
+	then echo "check-reset-timing-fails: FAIL, the check passed with a $(RESET_FAILS_HOLD) ns hold uncertainty"; exit 1; fi
 	@grep -q '^reset timing: ' $(RESET_FAILS_LOG) \
 	    || { echo "check-reset-timing-fails: FAIL, the check did not finish, log $(RESET_FAILS_LOG)"; exit 1; }
 	@grep -q '^FAIL  (b) ' $(RESET_FAILS_LOG) \
-	    || { echo "check-reset-timing-fails: FAIL, setup to the SRAM controls (b) did not fail"; exit 1; }
-	@echo "check-reset-timing-fails: PASS, setup to the SRAM controls (b) failed at a $(RESET_FAILS_PERIOD) ns period"
+	    || { echo "check-reset-timing-fails: FAIL, hold to the SRAM inputs and ports (b) did not fail"; exit 1; }
+	@echo "check-reset-timing-fails: PASS, hold to the SRAM inputs and ports (b) failed with a $(RESET_FAILS_HOLD) ns hold uncertainty"
 
 # ==================================================================
 # Views for chip integration
