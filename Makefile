@@ -33,11 +33,12 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 
 # Function first, then the flow through global placement and scan
 # stitching, its equivalence with the RTL, the early sign-off of the
-# placed layout, the floorplan and scan check, the shift simulation of
-# every chain, the four-state reset simulation of the RTL and the
-# synthesized netlist, the timing of the core reset's assertion to the
-# SRAM selects, and two tiles in series on the ring.
-ci: function pnr check-floorplan-fails placed-equiv pnr-early \
+# placed layout, the floorplan and scan check, the floorplan on a
+# narrower core that must miss the starting utilization, the shift
+# simulation of every chain, the four-state reset simulation of the
+# RTL and the synthesized netlist, the timing of the core reset's
+# assertion to the SRAM selects, and two tiles in series on the ring.
+ci: function pnr check-floorplan-fails check-utilization-fails placed-equiv pnr-early \
     scan-shift scan-shift-fails reset-x reset-x-fails check-reset-timing check-reset-timing-fails \
     ring-pair ring-pair-fails
 	@echo "ci: $(words $^) passed, 0 failed"

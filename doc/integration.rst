@@ -6,11 +6,10 @@ Neurosynaptic Core Tile Integration Notes
 ======================
 
 The neurosynaptic core tile (``neuro_tile``) is a hard block of sky130hd
-cells and nine SRAM macros. Its die is 2898.00 um by 2072.64 um (Record 2).
-The floorplan sizes the outline from the netlist in each run, as the
-Specification, section 8.1 derives, so the figures in this document follow
-the floorplan of Record 2 and move slightly until the RTL freezes. The tile
-routes on met1 to met5, with met5 as its top layer. Its signal pins lie on
+cells and nine SRAM macros. Its die is 2910.88 um by 2078.08 um, and its
+core runs from (11.04, 10.88) um to (2899.84, 2067.20) um. The outline is
+fixed in the flow settings and does not move when a cell changes
+(Specification, section 8.1). The tile routes on met1 to met5, with met5 as its top layer. Its signal pins lie on
 the west, east and north edges, and its supply pins are met5 straps across
 the core. Its ports, packets and registers are given in the Neurosynaptic
 Core Tile Interface.
@@ -18,13 +17,25 @@ Core Tile Interface.
 2. Pins
 =======
 
+The pin order is the file ``flow/pin_order.txt``, which holds one signal
+pin a line with its edge, layer, order along the edge and position. The
+floorplan places every pin exactly where the file puts it, so the file is
+the source of the pin placement and is handed to chip integration as it
+stands. Its column header and first line are shown below.
+
+::
+
+   # pin                edge   layer   order  position (um)
+     west_data[0]       west   met3        1         949.62
+
 A signal pin is a rectangle 0.3 um wide and 1.0 um deep at the die edge,
-centred on a routing track. Within a group the pins stand 8 tracks apart and
-follow the dictionary order of their names, from south to north on the west
-and east edges and from west to east on the north edge. The west and east
-groups are centred on the mid-height of the die, and each north group on a
-fixed fraction of the die width. Positions are pin centres, measured from
-the lower left corner of the die.
+centred on a routing track. The order counts from 1 along each edge, from
+south to north on the west and east edges and from west to east on the
+north edge. The position is the pin centre along the edge, measured from
+the die origin (y on the west and east edges, x on the north edge). Within
+a group the pins stand 8 tracks apart and follow the dictionary order of
+their names. The floorplan stops where a position is off the tracks of its
+layer or where the order does not follow the positions.
 
 2.1 West and east edges
 -----------------------
@@ -34,11 +45,19 @@ The mesh ports sit on met3 at a pitch of 5.44 um, as given below.
 =====  =====  ===============================================  ==============
 Edge   Layer  Pins, south to north                             y (um)
 =====  =====  ===============================================  ==============
-West   met3   ``west_data[0]`` to ``west_data[31]``,           946.90 to
-              ``west_ready``, ``west_valid``                   1126.42
-East   met3   ``east_data[0]`` to ``east_data[31]``,           946.90 to
-              ``east_ready``, ``east_valid``                   1126.42
+West   met3   ``west_data[0]`` to ``west_data[31]``,           949.62 to
+              ``west_ready``, ``west_valid``                   1129.14
+East   met3   ``east_data[0]`` to ``east_data[31]``,           949.62 to
+              ``east_ready``, ``east_valid``                   1129.14
 =====  =====  ===============================================  ==============
+
+The west group mirrors the east group in order and height. Each ``west_``
+pin lies on the same met3 track as the ``east_`` pin of the same name, so
+where tiles and routers abut in a row, ``east_data[k]``, ``east_valid`` and
+``east_ready`` of one block meet ``west_data[k]``, ``west_valid`` and
+``west_ready`` of the next without a jog. All 34 pairs of the present
+floorplan are at equal heights, and the floorplan check confirms this on
+every run.
 
 2.2 North edge
 --------------
@@ -46,23 +65,23 @@ East   met3   ``east_data[0]`` to ``east_data[31]``,           946.90 to
 The clocks, resets, ring ports and scan ports sit on met2 at a pitch of
 3.68 um, in ten groups. The groups are given below from west to east.
 
-=====  ========  ====================================================  ==================
-Group  Fraction  Pins, west to east                                    x (um)
-=====  ========  ====================================================  ==================
-1      0.071     ``scan_in[0]``, ``scan_out[0]``                       204.01 to 207.69
-2      0.214     ``scan_in[1]``, ``scan_out[1]``                       618.47 to 622.15
-3      0.290     ``ring_in_data[0]`` to ``ring_in_data[7]``,           825.93 to 855.37
-                 ``ring_in_valid``
-4      0.357     ``scan_in[2]``, ``scan_out[2]``                       1032.93 to 1036.61
-5      0.460     ``clk``, ``ring_clk``, ``ring_rst_n``, ``rst_n``,     1322.27 to 1344.35
-                 ``scan_en``, ``scan_in[7]``, ``scan_out[7]``
-6      0.540     ``scan_in[3]``, ``scan_out[3]``                       1563.31 to 1566.99
-7      0.643     ``scan_in[4]``, ``scan_out[4]``                       1861.39 to 1865.07
-8      0.710     ``ring_out_data[0]`` to ``ring_out_data[7]``,         2043.09 to 2072.53
-                 ``ring_out_valid``
-9      0.786     ``scan_in[5]``, ``scan_out[5]``                       2275.85 to 2279.53
-10     0.929     ``scan_in[6]``, ``scan_out[6]``                       2690.31 to 2693.99
-=====  ========  ====================================================  ==================
+=====  ====================================================  ==================
+Group  Pins, west to east                                    x (um)
+=====  ====================================================  ==================
+1      ``scan_in[0]``, ``scan_out[0]``                       204.93 to 208.61
+2      ``scan_in[1]``, ``scan_out[1]``                       621.23 to 624.91
+3      ``ring_in_data[0]`` to ``ring_in_data[7]``,           829.61 to 859.05
+       ``ring_in_valid``
+4      ``scan_in[2]``, ``scan_out[2]``                       1037.53 to 1041.21
+5      ``clk``, ``ring_clk``, ``ring_rst_n``, ``rst_n``,     1327.79 to 1349.87
+       ``scan_en``, ``scan_in[7]``, ``scan_out[7]``
+6      ``scan_in[3]``, ``scan_out[3]``                       1570.21 to 1573.89
+7      ``scan_in[4]``, ``scan_out[4]``                       1869.67 to 1873.35
+8      ``ring_out_data[0]`` to ``ring_out_data[7]``,         2051.83 to 2081.27
+       ``ring_out_valid``
+9      ``scan_in[5]``, ``scan_out[5]``                       2285.97 to 2289.65
+10     ``scan_in[6]``, ``scan_out[6]``                       2702.27 to 2705.95
+=====  ====================================================  ==================
 
 The scan pairs of chains 0 to 6 run from west to east in chain order, so
 that each chain takes the flops of one slice of the core (Specification,
@@ -88,9 +107,9 @@ met5   west to east    1.60        27.20 per net    Straps and supply pins, run 
 =====  ==============  ==========  ===============  ===============================
 
 The met5 straps of ``VPWR`` and ``VGND`` alternate 13.6 um apart and run the
-whole core width, from x = 11.04 um to x = 2886.96 um. On the core of
-Record 2 there are 75 straps of each net, ``VPWR`` centred at
-y = 38.08 + 27.2 n um and ``VGND`` at y = 24.48 + 27.2 n um (n = 0 to 74).
+whole core width, from x = 11.04 um to x = 2899.84 um. There are 75 straps
+of ``VPWR``, centred at y = 38.08 + 27.2 n um (n = 0 to 74), and 76 of
+``VGND``, centred at y = 24.48 + 27.2 n um (n = 0 to 75).
 
 The chip grid is expected to join the tile on these met5 straps. The feed
 points that the tile's IR-drop check assumes are listed in the ``[power]``
@@ -240,6 +259,8 @@ SPEF       Parasitics extracted from the routed layout, slow     ``pnr-fix``    
            and fast                                                                (Record 8)
 SDC        Constraints by mode (``TILE_MODE`` func or shift),    source file       In place
            with ``CLK_PERIOD`` at 13.157 or 12.658 ns
+Pin order  Edge, layer, order and position of every signal pin   source file       In place
+           (``flow/pin_order.txt``, section 2)
 =========  ====================================================  ================  ======================
 
 ``make views`` writes the LEF and the two Liberty views into

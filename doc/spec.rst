@@ -596,41 +596,46 @@ four queues.
 8.1 Outline and utilization
 ---------------------------
 
-The outline is a rectangle 1.4 times as wide, west to east, as it is tall.
+The outline is fixed in the flow settings, so that it does not move when a
+cell changes. The die is 2910.88 um by 2078.08 um (6.049 mm2), 1.4 times as
+wide, west to east, as it is tall. The core is 2888.80 um by 2056.32 um
+(6280 sites of 0.46 um by 756 rows of 2.72 um) and runs from (11.04, 10.88)
+um to (2899.84, 2067.20) um. The margin of 10.88 um is rounded up to whole
+sites on the west and east (11.04 um) and to whole rows on the south and
+north (10.88 um). The die area is bounded to 6.0 to 6.1 mm2 at sign-off.
+
 The starting utilization is 45%, within 0.5%, measured as the sign-off check
 measures it (standard cells, taps and macros over the core area) on the
-database after the scan swap and tap insertion, before placement repair. The
-floorplan sizes the core from the netlist in each run, and the outline is
-frozen at RTL freeze.
+database after the scan swap and tap insertion, before placement repair.
+The floorplan stage stops where a netlist misses this band on the fixed
+core.
 
-The taps stand in a checkerboard, one tap of 0.46 um for every two tap
-distances of 14 um along a row, so they take a share t = 0.46 / 28 = 0.0164
-of the row area outside the macros and their 6 um halos. With C the area of
-the standard cells after the scan swap, M the area of the macros and H their
-area with the halos, the core area A is therefore::
+The core was sized once for that utilization. The taps stand in a
+checkerboard, one tap of 0.46 um for every two tap distances of 14 um along
+a row, so they take a share t = 0.46 / 28 = 0.0164 of the row area outside
+the macros and their 6 um halos. With C the area of the standard cells after
+the scan swap, M the area of the macros and H their area with the halos, the
+core area A for 45% is therefore::
 
    A = (C + M - t H) / (0.45 - t)
 
-The figures of the floorplan of Record 2 (the first netlist, at depth 16) are
-given below. M counts six macros of 683.1 x 416.54 um and three of
-479.78 x 397.5 um.
+The figures of the netlist on which the outline was fixed are given below.
+M counts six macros of 683.1 x 416.54 um and three of 479.78 x 397.5 um.
 
 =================================================  ============
 Item                                               Value
 =================================================  ============
-Standard cells after the scan swap (C)             0.3172 mm2
+Standard cells after the scan swap (C)             0.3355 mm2
 Macros (M)                                         2.2794 mm2
 Macros with their halos (H)                        2.3914 mm2
-Core area (A)                                      5.8982 mm2
-Taps as placed                                     0.0589 mm2
+Core area for 45% (A)                              5.9405 mm2
+Core area as fixed                                 5.9403 mm2
+Taps as placed                                     0.0597 mm2
 Cells, taps and macros over the core               45.02%
 =================================================  ============
 
-The core height is rounded to whole rows of 2.72 um and the width to whole
-sites of 0.46 um, which gives a core of 2875.92 um by 2050.88 um. The die
-adds the margin of 10.88 um, rounded up to whole sites on the west and east
-(11.04 um) and to whole rows on the south and north (10.88 um), for a die of
-2898.00 um by 2072.64 um (Record 2).
+On the fixed core the band of 44.5% to 45.5% leaves the standard cells
+about 0.028 mm2 (8% of C) to grow and 0.031 mm2 to shrink.
 
 8.2 Macro columns
 -----------------
@@ -646,23 +651,23 @@ macro LEF.
 
 Each vertical channel gets its minimum (66 um at the core edges and 72 um
 between columns, halos included) and a fixed share of the width left over.
-On the core of Record 2 that is 2875.92 - 2 x 683.10 - 479.78 - 276 =
-753.94 um, so the widths move slightly with the core size. The regions from
-west to east are given below.
+On the fixed core that is 2888.80 - 2 x 683.10 - 479.78 - 276 = 766.82 um,
+and the column edges are then rounded to whole sites. The regions from west
+to east are given below.
 
 ==============  ============  =====  ==========  ===================================
 Region          Minimum (um)  Share  Width (um)  Contents
 ==============  ============  =====  ==========  ===================================
-West channel    66            17%    194.17      Ingress, lookup, west pins
+West channel    66            17%    196.42      Ingress, lookup, west pins
 West column                          683.10      ``axon_map_ram``, ``synapse_ram0``,
                                                  ``synapse_ram1``
-Lane channel    72            40%    373.58      Fetch word buffer, unpack lanes,
+Lane channel    72            40%    378.58      Fetch word buffer, unpack lanes,
                                                  scatter queues
 Centre column                        683.10      ``accum_ram0`` to ``accum_ram3``
-Update channel  72            29%    290.64      Update pipelines, profile table
+Update channel  72            29%    294.40      Update pipelines, profile table
 East column                          479.78      ``state_ram0``, ``state_ram1``
-East channel    66            14%    171.55      Egress, east pins
-Total                                2875.92
+East channel    66            14%    173.42      Egress, east pins
+Total                                2888.80
 ==============  ============  =====  ==========  ===================================
 
 The west column aligns its macros on its east side, the centre column
@@ -674,8 +679,7 @@ its minimum, again 66 um at the column ends and 72 um between macros, and
 the height left over is shared by weights of the column. Each top edge is
 then moved down onto the SRAM pitch, 0.8 um above a multiple of 6.9 um from
 the die origin, where columns of these macros have been seen to route. The
-placement that the present settings give on the core of Record 2 is given
-below.
+placement that the present settings give on the fixed core is given below.
 
 =================  =============  ===========  ==============
 Macro              Column         Orientation  Top edge (um)
@@ -684,8 +688,8 @@ Macro              Column         Orientation  Top edge (um)
 ``synapse_ram0``   West           MX           1387.70
 ``synapse_ram1``   West           R0           759.80
 ``accum_ram0``     Centre         MX           1994.90
-``accum_ram1``     Centre         R0           1505.00
-``accum_ram2``     Centre         MX           987.50
+``accum_ram1``     Centre         R0           1498.10
+``accum_ram2``     Centre         MX           994.40
 ``accum_ram3``     Centre         R0           497.60
 ``state_ram0``     East           MX           1732.70
 ``state_ram1``     East           R0           732.20
@@ -697,7 +701,7 @@ halos included. In the east column the two state SRAMs face each other on
 their port 1 faces across a channel of 603.00 um.
 
 The centre column stacks four banks of 416.54 um in the core height. On
-the core of Record 8 (2056.32 um) that leaves 390.16 um for its five
+the fixed core (2056.32 um) that leaves 390.16 um for its five
 channels. Each channel gets its minimum, and the write channel between
 ``accum_ram1`` and ``accum_ram2``, which holds the write ports of both
 banks, takes half of what is left over, the two read channels a quarter

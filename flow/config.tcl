@@ -70,10 +70,21 @@ set tile_mode      func
 # Floorplan
 # ==================================================================
 
+# Fixed outline in um from the die origin, so that a change of cells
+# does not move it. The margins are 24 sites (11.04 um) west and east
+# and 4 rows (10.88 um) south and north.
+set die_area  {0 0 2910.88 2078.08}
+set core_area {11.04 10.88 2899.84 2067.20}
+
+# A make rule tries the floorplan on another core to show the
+# utilization check failing
+if {[info exists ::env(PNR_CORE_AREA)]} {
+    set core_area $::env(PNR_CORE_AREA)
+}
+
+# Cells, taps and macros after the scan swap over the core
 set target_utilization    0.45
 set utilization_tolerance 0.005
-set aspect_ratio          1.4
-set core_margin           10.88
 
 # Placeable channel beside every macro face that carries pins, and
 # the keep-out ring that the rows lose around each macro
@@ -121,26 +132,9 @@ set channel_weight {17 40 29 14}
 # Pins
 # ==================================================================
 
-set pin_pitch_tracks 8
-set mesh_pin_layer   met3
-set north_pin_layer  met2
-set pin_depth        1.0
-
-# North edge groups and the fraction of the width at their centre.
-# Scan pairs run west to east in chain order, so that the chains can
-# be cut into slices of the same order.
-set north_pin_groups {
-    {scan_in[0] scan_out[0]}                                       0.071
-    {scan_in[1] scan_out[1]}                                       0.214
-    {ring_in_data* ring_in_valid}                                  0.290
-    {scan_in[2] scan_out[2]}                                       0.357
-    {scan_in[7] ring_rst_n ring_clk clk rst_n scan_en scan_out[7]} 0.460
-    {scan_in[3] scan_out[3]}                                       0.540
-    {scan_in[4] scan_out[4]}                                       0.643
-    {ring_out_data* ring_out_valid}                                0.710
-    {scan_in[5] scan_out[5]}                                       0.786
-    {scan_in[6] scan_out[6]}                                       0.929
-}
+# Edge, layer and position of every signal pin
+set pin_order_file flow/pin_order.txt
+set pin_depth      1.0
 
 # ==================================================================
 # Scan

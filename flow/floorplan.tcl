@@ -9,78 +9,26 @@ source flow/setup.tcl
 set report [open $pnr_dir/reports/1_floorplan.rpt w]
 
 # ==================================================================
-# Core size
+# Outline
 # ==================================================================
 
-foreach lib [[ord::get_db] getLibs] {
-    set site [$lib findSite $site_name]
-    if {$site ne "NULL"} {
-        break
-    }
-}
-set row_height [microns [$site getHeight]]
-set site_width [microns [$site getWidth]]
-set tap_width  [microns [[[ord::get_db] findMaster $tap_master] getWidth]]
-
-# Cell area as it stands after the scan swap, and the macro area with
-# the halo that the rows lose
-set cell_area    0.0
-set macro_area   0.0
-set blocked_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set width  [microns [$master getWidth]]
-    set height [microns [$master getHeight]]
-    if {[$master isBlock]} {
-        set macro_area   [expr {$macro_area + $width * $height}]
-        set blocked_area [expr {$blocked_area + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
-        continue
-    }
-    set twin [scan_twin $master]
-    if {$twin ne ""} {
-        set width [microns [$twin getWidth]]
-    }
-    set cell_area [expr {$cell_area + $width * $height}]
-}
-
-# Taps stand in a checkerboard, one for every two tap distances of a
-# row, so they take a fixed share of the row area.
-set tap_share [expr {$tap_width / (2.0 * $tap_distance)}]
-set core_area [expr {($cell_area + $macro_area - $tap_share * $blocked_area) / ($target_utilization - $tap_share)}]
-
-# Die of the given aspect ratio around a core of that area, with
-# margins on whole sites and rows: (r h - 2 mx)(h - 2 my) = core area,
-# solved for the die height h
-set r  $aspect_ratio
-set mx [expr {ceil($core_margin / $site_width) * $site_width}]
-set my [expr {ceil($core_margin / $row_height) * $row_height}]
-set b  [expr {2.0 * ($mx + $r * $my)}]
-set die_estimate [expr {($b + sqrt($b * $b - 4.0 * $r * (4.0 * $mx * $my - $core_area))) / (2.0 * $r)}]
-set core_height  [expr {round(($die_estimate - 2.0 * $my) / $row_height) * $row_height}]
-set core_width   [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width    [expr {$core_width + 2.0 * $mx}]
-set die_height   [expr {$core_height + 2.0 * $my}]
-
-initialize_floorplan \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $mx $my [expr {$mx + $core_width}] [expr {$my + $core_height}]] \
-    -site      $site_name
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site_name
 
 source $platform_dir/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+set die       [$block getDieArea]
 set core      [$block getCoreArea]
 set core_lx   [microns [$core xMin]]
 set core_ly   [microns [$core yMin]]
 set core_ux   [microns [$core xMax]]
 set core_uy   [microns [$core yMax]]
-set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+set core_size [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 
-puts $report [format "%-28s %12.1f um2" "cells after scan swap" $cell_area]
-puts $report [format "%-28s %12.1f um2" "macros" $macro_area]
-puts $report [format "%-28s %12.4f" "tap share of rows" $tap_share]
-puts $report [format "%-28s %12.1f x %.1f um" "die" $die_width $die_height]
-puts $report [format "%-28s %12.1f x %.1f um" "core" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
+puts $report [format "%-28s %12.2f x %.2f um" "die" [microns [expr {[$die xMax] - [$die xMin]}]] [microns [expr {[$die yMax] - [$die yMin]}]]]
+puts $report [format "%-28s %12.2f x %.2f um" "core" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
 
 # ==================================================================
 # Macro columns
@@ -301,59 +249,59 @@ proc on_track {layer_name position} {
     return [microns [expr {$start + round(([dbu $position] - $start) / double($pitch)) * $pitch}]]
 }
 
-proc track_pitch {layer_name} {
-    set layer [[[ord::get_db] getTech] findLayer $layer_name]
-    return [microns [$layer getPitch]]
+# Pin order: pin, edge, layer, order along the edge, position in um
+set channel [open $pin_order_file]
+set pin_lines [split [read $channel] "\n"]
+close $channel
+
+set pin_order [dict create west {} east {} north {}]
+set listed    {}
+foreach line $pin_lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    if {[llength $line] != 5} {
+        error "$pin_order_file: \"$line\" is not pin, edge, layer, order and position"
+    }
+    lassign $line name edge layer order position
+    if {$edge ni [dict keys $pin_order]} {
+        error "$pin_order_file: $name on the $edge edge"
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "$pin_order_file: no port $name"
+    }
+    if {$name in $listed} {
+        error "$pin_order_file: $name is listed twice"
+    }
+    lappend listed $name
+    if {[dbu [on_track $layer $position]] != [dbu $position]} {
+        error "$pin_order_file: $name at $position um is off the $layer tracks"
+    }
+    dict lappend pin_order $edge [list $name $layer $order $position]
 }
 
-# Ports named or matched by the patterns, in bus order
-proc ports_of {patterns} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        set name [$bterm getName]
-        foreach pattern $patterns {
-            if {$name eq $pattern || [string match $pattern $name]} {
-                lappend names $name
-                break
-            }
+# Orders count along each edge in the direction of the positions
+dict for {edge pins} $pin_order {
+    set count 0
+    set last  ""
+    foreach pin [lsort -real -index 3 $pins] {
+        lassign $pin name layer order position
+        incr count
+        if {$position == $last} {
+            error "$pin_order_file: $name shares its position on the $edge edge"
         }
-    }
-    return [lsort -dictionary $names]
-}
-
-# One group of pins, centred on a position along an edge
-set pin_spans {}
-proc place_pin_group {names edge layer centre} {
-    set pitch [expr {$::pin_pitch_tracks * [track_pitch $layer]}]
-    set first [expr {$centre - ([llength $names] - 1) * $pitch / 2.0}]
-    set last  [expr {$centre + ([llength $names] - 1) * $pitch / 2.0}]
-    foreach {other_edge low high} $::pin_spans {
-        if {$other_edge eq $edge && $first - $pitch < $high && $last + $pitch > $low} {
-            error "pins [lindex $names 0] overlap another group on the $edge edge"
+        if {$order != $count} {
+            error "$pin_order_file: $name is number $order on the $edge edge, where its position makes it $count"
         }
-    }
-    lappend ::pin_spans $edge $first $last
-    set die [$::block getDieArea]
-    set position $first
-    foreach name $names {
-        set along    [on_track $layer $position]
-        set position [expr {$position + $pitch}]
+        set last $position
         switch $edge {
-            west  {set location [list [microns [$die xMin]] $along]; set size [list $::pin_depth 0.3]}
-            east  {set location [list [microns [$die xMax]] $along]; set size [list $::pin_depth 0.3]}
-            north {set location [list $along [microns [$die yMax]]]; set size [list 0.3 $::pin_depth]}
+            west  {set location [list [microns [$die xMin]] $position]; set size [list $pin_depth 0.3]}
+            east  {set location [list [microns [$die xMax]] $position]; set size [list $pin_depth 0.3]}
+            north {set location [list $position [microns [$die yMax]]]; set size [list 0.3 $pin_depth]}
         }
         place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     }
-}
-
-set die_mid_y [expr {[microns [[$block getDieArea] yMax]] / 2.0}]
-set die_width [microns [[$block getDieArea] xMax]]
-
-place_pin_group [ports_of {west_*}] west $mesh_pin_layer $die_mid_y
-place_pin_group [ports_of {east_*}] east $mesh_pin_layer $die_mid_y
-foreach {patterns fraction} $north_pin_groups {
-    place_pin_group [ports_of $patterns] north $north_pin_layer [expr {$fraction * $die_width}]
 }
 
 foreach bterm [$block getBTerms] {
@@ -378,16 +326,17 @@ foreach inst [$block getInsts] {
     set master    [$inst getMaster]
     set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set utilization [expr {$used_area / $core_area}]
+set utilization [expr {$used_area / $core_size}]
 
 puts $report ""
 puts $report [format "%-28s %12.1f um2" "cells, taps and macros" $used_area]
-puts $report [format "%-28s %12.1f um2" "core" $core_area]
+puts $report [format "%-28s %12.1f um2" "core" $core_size]
 puts $report [format "%-28s %12.2f %%" "starting utilization" [expr {100 * $utilization}]]
 close $report
 
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-    error "starting utilization [format %.2f [expr {100 * $utilization}]]% misses the target"
+    error [format "starting utilization %.2f%% misses the target of %.1f%% by more than %.1f%%" \
+        [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
 
 write_stage 1_floorplan

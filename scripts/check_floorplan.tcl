@@ -83,7 +83,6 @@ result "setting utilization" \
            && $::utilization_tolerance <= $most_tolerance}] \
     "$::target_utilization within $::utilization_tolerance"
 result "setting channel" [expr {$::channel_min >= $least_channel}] "$::channel_min um"
-result "setting aspect ratio" [expr {abs($::aspect_ratio - $target_aspect) < 1e-9}] $::aspect_ratio
 
 proc layer_range {range} {
     lassign [split $range -] low high
@@ -96,8 +95,6 @@ proc layer_range {range} {
 }
 result "setting signal layers" [expr {[layer_range $::signal_layers] eq $target_layers}] $::signal_layers
 result "setting clock layers" [expr {[llength [layer_range $::clock_layers]] > 0}] $::clock_layers
-result "setting pin layers" [expr {$::mesh_pin_layer eq "met3" && $::north_pin_layer in {met2 met4}}] \
-    "$::mesh_pin_layer, $::north_pin_layer"
 result "setting chains" [expr {$::scan_chains eq $target_chains}] $::scan_chains
 
 # ==================================================================
@@ -108,6 +105,15 @@ set die_width  [um [expr {[$die xMax] - [$die xMin]}]]
 set die_height [um [expr {[$die yMax] - [$die yMin]}]]
 result "outline aspect" [expr {abs($die_width / $die_height - $target_aspect) < 0.01}] \
     [format "%.1f x %.1f um, %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+
+# Die and core of the layout against the fixed figures of the flow
+set outline [lmap box [list $die $core] {
+    lmap edge {xMin yMin xMax yMax} {format %.2f [um [$box $edge]]}
+}]
+set fixed [lmap box [list $::die_area $::core_area] {
+    lmap value $box {format %.2f $value}
+}]
+result "outline as set" [expr {$outline eq $fixed}] "die [lindex $outline 0], core [lindex $outline 1]"
 
 set core_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$core yMax] - [$core yMin]}]]}]
 if {$stage eq "floorplan"} {
@@ -329,6 +335,65 @@ foreach bterm [$block getBTerms] {
     }
 }
 result "pin sides" [expr {[llength $misplaced] == 0}] [join [lrange $misplaced 0 4] ", "]
+
+# Every signal port at the edge, layer and position of the pin order
+proc pin_place {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] <= [$::die xMin]} {
+        return [list west [[$box getTechLayer] getName] $y]
+    } elseif {[$box xMax] >= [$::die xMax]} {
+        return [list east [[$box getTechLayer] getName] $y]
+    } elseif {[$box yMax] >= [$::die yMax]} {
+        return [list north [[$box getTechLayer] getName] $x]
+    } elseif {[$box yMin] <= [$::die yMin]} {
+        return [list south [[$box getTechLayer] getName] $x]
+    }
+    return [list inside [[$box getTechLayer] getName] $x]
+}
+
+set channel [open $::pin_order_file]
+set ordered {}
+set astray  {}
+foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line name edge layer order position
+    set bterm [$block findBTerm $name]
+    lappend ordered $name
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        lappend astray "$name (none)"
+    } elseif {[pin_place $bterm] ne [list $edge $layer [expr {round($position * $dbu)}]]} {
+        lappend astray "$name ([lrange [pin_place $bterm] 0 1] [um [lindex [pin_place $bterm] 2]])"
+    }
+}
+close $channel
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $ordered} {
+        lappend astray "[$bterm getName] (not in the pin order)"
+    }
+}
+result "pins as in the pin order" [expr {[llength $astray] == 0}] \
+    [string trim "[llength $ordered] listed [join [lrange $astray 0 4] ", "]"]
+
+# Each west mesh pin faces the east pin of the same name on one track
+set unmatched {}
+set pairs 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^west_(.*)$} [$bterm getName] -> suffix]} {
+        continue
+    }
+    set partner [$block findBTerm east_$suffix]
+    incr pairs
+    if {$partner eq "NULL" || [lrange [pin_place $bterm] 1 2] ne [lrange [pin_place $partner] 1 2]} {
+        lappend unmatched west_$suffix
+    }
+}
+result "mesh pins mirrored" [expr {$pairs > 0 && [llength $unmatched] == 0}] \
+    [string trim "$pairs pairs [join [lrange $unmatched 0 4] ", "]"]
 
 # ==================================================================
 # Layers
