@@ -26,7 +26,7 @@ export PNR_DIR PNR_NETLIST PNR_SDC PNR_SRAM_VIEWS
 
 .PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-scan pnr-image pnr-early \
         pnr-cts pnr-route pnr-fix pnr-gds pnr-route-image check-floorplan check-floorplan-fails \
-        check-reset-timing check-reset-timing-fails
+        check-utilization-fails check-reset-timing check-reset-timing-fails
 
 pnr: pnr-scan check-floorplan
 
@@ -56,7 +56,7 @@ endef
 
 PNR_SETTINGS = $(PNR_THREADS) $(shell laypnr --version)
 
-PNR_FLOORPLAN_INPUTS := $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(PNR_NETLIST)
+PNR_FLOORPLAN_INPUTS := $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.txt $(PNR_NETLIST)
 PNR_PDN_INPUTS       := $(PNR_COMMON) flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
 PNR_PLACE_INPUTS     := $(PNR_COMMON) flow/place.tcl $(PNR_DIR)/2_pdn.odb
 PNR_SCAN_INPUTS      := $(PNR_COMMON) flow/scan_stitch.tcl flow/reset_branch.tcl $(PNR_DIR)/3_place.odb
@@ -171,6 +171,21 @@ check-floorplan-fails: $(PNR_DIR)/4_scan.odb
 	    openroad -no_init -exit scripts/check_floorplan.tcl > $(PNR_DIR)/logs/check_moved_pin.log 2>&1; \
 	then echo "check_floorplan.tcl passed a moved pin"; exit 1; \
 	else grep -E '^FAIL' $(PNR_DIR)/logs/check_moved_pin.log; fi
+
+# The floorplan on a core 46 um narrower than the fixed one, in a
+# folder of its own, must stop on the starting utilization
+UTILIZATION_FAILS_DIR  := $(PNR_DIR)/utilization_fails
+UTILIZATION_FAILS_CORE := 11.04 10.88 2853.84 2067.20
+UTILIZATION_FAILS_LOG  := $(UTILIZATION_FAILS_DIR)/logs/1_floorplan.log
+
+check-utilization-fails: $(PNR_FLOORPLAN_INPUTS)
+	@rm -rf $(UTILIZATION_FAILS_DIR) && mkdir -p $(UTILIZATION_FAILS_DIR)/logs
+	@if PNR_DIR=$(UTILIZATION_FAILS_DIR) PNR_CORE_AREA="$(UTILIZATION_FAILS_CORE)" \
+	    laypnr -no_init -threads $(PNR_THREADS) -exit flow/floorplan.tcl > $(UTILIZATION_FAILS_LOG) 2>&1; \
+	then echo "check-utilization-fails: FAIL, the floorplan passed on the core $(UTILIZATION_FAILS_CORE)"; exit 1; fi
+	@grep -E 'starting utilization [0-9.]+% misses the target' $(UTILIZATION_FAILS_LOG) \
+	    || { echo "check-utilization-fails: FAIL, the floorplan stopped otherwise, log $(UTILIZATION_FAILS_LOG)"; exit 1; }
+	@echo "check-utilization-fails: PASS, the floorplan stopped on the core $(UTILIZATION_FAILS_CORE)"
 
 # Constraints and taps of the placed design, before routing
 pnr-early: $(PNR_DIR)/4_scan.odb
