@@ -91,15 +91,15 @@ foreach inst $macros {
 # The cells are placed again around the caps, which are then taken
 # away, because the taps under them fail the placement check.
 estimate_parasitics -placement
-global_placement -timing_driven -incremental -density $place_density
+list_new_cells 5_placement {global_placement -timing_driven -incremental -density $place_density}
 detailed_placement
 foreach cap $caps {
     odb::dbBlockage_destroy $cap
 }
 
 estimate_parasitics -placement
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length
-repair_timing -setup -skip_pin_swap
+list_new_cells 5_design_early {repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length}
+list_new_cells 5_setup_early {repair_timing -setup -skip_pin_swap}
 
 # ==================================================================
 # Clock trees
@@ -109,10 +109,12 @@ repair_timing -setup -skip_pin_swap
 # with the flops. Options that only the tool in use takes, such as the
 # skew bound, come from its hook.
 source tools/hooks/cts_options.tcl
-clock_tree_synthesis \
-    -buf_list $clock_buffers \
-    -root_buf $clock_root_buffer \
-    {*}$clock_tree_options
+list_new_cells 5_clock_tree {
+    clock_tree_synthesis \
+        -buf_list $clock_buffers \
+        -root_buf $clock_root_buffer \
+        {*}$clock_tree_options
+}
 
 report_cts -out_file $reports/5_cts.rpt
 
@@ -151,9 +153,9 @@ read_sdc $sdc_file
 bound_reset_branch
 estimate_parasitics -placement
 
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+list_new_cells 5_design {repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length}
+list_new_cells 5_setup  {repair_timing -setup -skip_pin_swap}
+list_new_cells 5_hold   {repair_timing -hold -hold_margin $hold_margin -skip_pin_swap}
 detailed_placement
 check_placement -verbose
 

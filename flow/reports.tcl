@@ -97,3 +97,29 @@ proc report_stage_timing {stage parasitics} {
     read_sdc $::sdc_file
     {*}$parasitics
 }
+
+# Names of the cells that one step adds, in reports/origins/TAG.lst,
+# for the report of cell origins. Cells that the step adds and takes
+# out again are not listed.
+proc list_new_cells {tag script} {
+    set before [dict create]
+    foreach inst [$::block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    set result [uplevel 1 $script]
+    set added {}
+    set kept  0
+    foreach inst [$::block getInsts] {
+        if {[dict exists $before [$inst getName]]} {
+            incr kept
+        } else {
+            lappend added [$inst getName]
+        }
+    }
+    file mkdir $::pnr_dir/reports/origins
+    set list [open $::pnr_dir/reports/origins/$tag.lst w]
+    puts -nonewline $list [join [lmap name $added {string cat $name "\n"}] ""]
+    close $list
+    puts "$tag: [llength $added] cells added, [expr {[dict size $before] - $kept}] removed"
+    return $result
+}

@@ -66,13 +66,13 @@ puts [format "global routes: setup %.3f ns, hold %.3f ns, %d slew and %d other l
 if {$setup_slack < 0 || $hold_slack < 0 || $limit_count > 0} {
     global_route -start_incremental
     if {$limit_count > 0} {
-        repair_design
+        list_new_cells 6_design {repair_design}
     }
     if {$setup_slack < 0} {
-        repair_timing -setup -skip_pin_swap
+        list_new_cells 6_setup {repair_timing -setup -skip_pin_swap}
     }
     if {$hold_slack < 0} {
-        repair_timing -hold -skip_pin_swap
+        list_new_cells 6_hold {repair_timing -hold -skip_pin_swap}
     }
     detailed_placement
     file delete $reports/6_congestion.rpt
@@ -87,18 +87,20 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_count > 0} {
 # Antennas
 # ==================================================================
 
-repair_antennas $diode_cell -ratio_margin $antenna_margin
+list_new_cells 6_antenna {repair_antennas $diode_cell -ratio_margin $antenna_margin}
 check_antennas -report_file $reports/6_antenna_global.rpt
 
 # ==================================================================
 # Detailed route
 # ==================================================================
 
-detailed_route \
-    -output_drc           $reports/6_route_drc.rpt \
-    -droute_end_iter      $route_iterations \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer    [lindex [split $signal_layers -] 1]
+list_new_cells 6_detail_route {
+    detailed_route \
+        -output_drc           $reports/6_route_drc.rpt \
+        -droute_end_iter      $route_iterations \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer    [lindex [split $signal_layers -] 1]
+}
 
 # ==================================================================
 # Fill and supplies
