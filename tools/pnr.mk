@@ -225,6 +225,23 @@ check-reset-timing-fails:
 	@echo "check-reset-timing-fails: PASS, setup to the SRAM controls (b) failed at a $(RESET_FAILS_PERIOD) ns period"
 
 # ==================================================================
+# Cell origins
+# ==================================================================
+
+# Routed cells counted by the step that added them, with the nets
+# that the larger classes serve. The step lists come from the tree and
+# routing stages; without them the names alone tell the class.
+PNR_ORIGINS := $(PNR_DIR)/reports/8_cell_origins.rpt
+
+.PHONY: pnr-origins
+
+pnr-origins: $(PNR_ORIGINS)
+
+$(PNR_ORIGINS): $(PNR_DIR)/7_fix.odb flow/cell_origins.tcl
+	$(call pnr_stage,cell_origins,8_cell_origins)
+	@head -n 30 $@
+
+# ==================================================================
 # Views for chip integration
 # ==================================================================
 
