@@ -210,15 +210,6 @@ set clock_max_skew    0.15
 # Rows between the core's north edge and each clock's root buffer
 set root_buffer_depth 2
 
-# Buffers at the root of the core reset branch and tree, and the bound
-# from the synchronizer's clock pin to the branch's clear pins, which
-# holds the recovery time and the clock uncertainty too. The registers
-# then have over 7 ns of the 12.658 ns period to their SRAM pins, where
-# they need up to 5.2 ns. At 4.0 ns the bound was missed after the tree
-# by 0.24 ns, and timing repair then resized 13,000 cells (Record 8).
-set reset_branch_buffer sky130_fd_sc_hd__buf_8
-set reset_branch_bound  5.0
-
 # Hold slack kept at the fast corner after the clock tree. Global
 # routes read hold up to 0.2 ns worse than the placement estimates,
 # and the route stage repairs only what then fails.
@@ -231,6 +222,26 @@ set hold_margin 0.20
 # inv_16, met the limit here and reached 0.59 ns at sign-off.
 set limit_margin    20
 set max_wire_length 600
+
+# ==================================================================
+# Reset trees
+# ==================================================================
+
+# Each reset is a buffer tree built after the clock trees. A leaf
+# buffer takes up to reset_leaf_pins loads in a box of at most
+# reset_leaf_span um half perimeter. Each level above takes up to
+# reset_tree_fanout buffers in a box twice as large, and links that
+# together exceed reset_tree_wire get repeaters.
+set reset_leaf_buffer sky130_fd_sc_hd__buf_12
+set reset_leaf_pins   20
+set reset_leaf_span   300.0
+set reset_tree_buffer sky130_fd_sc_hd__buf_16
+set reset_tree_fanout 4
+set reset_tree_wire   600.0
+
+# Latest arrival at a reset load from its synchronizer's clock pin at
+# the slow corner on placement estimates, 6.65 ns when first built.
+set reset_tree_bound  7.5
 
 # ==================================================================
 # Routing

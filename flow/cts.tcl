@@ -6,8 +6,7 @@ source flow/config.tcl
 set stage_input $pnr_dir/4_scan.odb
 source flow/setup.tcl
 source flow/reports.tcl
-source flow/reset_branch.tcl
-bound_reset_branch
+source flow/reset_tree.tcl
 
 set reports $pnr_dir/reports
 
@@ -141,6 +140,21 @@ foreach clock_name {clk ring_clk} {
 detailed_placement
 
 # ==================================================================
+# Reset trees
+# ==================================================================
+
+# The buffers that repair strung along each reset net are replaced by
+# a tree by placement, which every later repair leaves as it is.
+set reset_trees {
+    core {u_core_reset.reset_stage2_n*}
+    ring {u_ring_reset.reset_stage2_n*}
+}
+foreach {name pattern} $reset_trees {
+    build_reset_tree $name $pattern
+}
+detailed_placement
+
+# ==================================================================
 # Timing repair
 # ==================================================================
 
@@ -148,8 +162,10 @@ detailed_placement
 # the constraints are read again once the tree stands.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-bound_reset_branch
 estimate_parasitics -placement
+foreach {name pattern} $reset_trees {
+    check_reset_tree $name $pattern
+}
 
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length
 repair_timing -setup -skip_pin_swap
@@ -167,6 +183,7 @@ write_stage 5_cts
 # ==================================================================
 
 report_clock_arrivals $reports/5_clock.rpt
+report_reset_trees $reports/5_reset_tree.rpt $reset_trees
 report_stage_timing 5_cts {estimate_parasitics -placement}
 report_design_area > $reports/5_area.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_limits.rpt

@@ -6,7 +6,6 @@ source flow/config.tcl
 set stage_input $pnr_dir/5_cts.odb
 source flow/setup.tcl
 source flow/reports.tcl
-source flow/reset_branch.tcl
 
 set reports $pnr_dir/reports
 
@@ -16,7 +15,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # Port budgets behind the tree, as the clock tree stage left them
 set ::clock_tree_built 1
 read_sdc $sdc_file
-bound_reset_branch
 
 # ==================================================================
 # Global route

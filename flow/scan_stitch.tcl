@@ -5,7 +5,6 @@
 source flow/config.tcl
 set stage_input $pnr_dir/3_place.odb
 source flow/setup.tcl
-source flow/reset_branch.tcl
 
 set stitch_report [open $pnr_dir/reports/4_scan_chains.rpt w]
 
@@ -167,8 +166,6 @@ foreach inst [$block getInsts] {
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -skip_io -incremental -density $place_density
-split_reset_branch
-bound_reset_branch
 estimate_parasitics -placement
 repair_design
 
