@@ -59,9 +59,9 @@ PNR_SETTINGS = $(PNR_THREADS) $(shell laypnr --version)
 PNR_FLOORPLAN_INPUTS := $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(PNR_NETLIST)
 PNR_PDN_INPUTS       := $(PNR_COMMON) flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
 PNR_PLACE_INPUTS     := $(PNR_COMMON) flow/place.tcl $(PNR_DIR)/2_pdn.odb
-PNR_SCAN_INPUTS      := $(PNR_COMMON) flow/scan_stitch.tcl flow/reset_branch.tcl $(PNR_DIR)/3_place.odb
-PNR_CTS_INPUTS       := $(PNR_COMMON) flow/cts.tcl flow/reports.tcl flow/reset_branch.tcl tools/hooks/cts_options.tcl $(PNR_DIR)/4_scan.odb
-PNR_ROUTE_INPUTS     := $(PNR_COMMON) flow/route.tcl flow/reports.tcl flow/reset_branch.tcl $(PNR_DIR)/5_cts.odb
+PNR_SCAN_INPUTS      := $(PNR_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/3_place.odb
+PNR_CTS_INPUTS       := $(PNR_COMMON) flow/cts.tcl flow/reports.tcl flow/reset_tree.tcl tools/hooks/cts_options.tcl $(PNR_DIR)/4_scan.odb
+PNR_ROUTE_INPUTS     := $(PNR_COMMON) flow/route.tcl flow/reports.tcl $(PNR_DIR)/5_cts.odb
 PNR_FIX_INPUTS       := $(PNR_COMMON) flow/fix.tcl flow/antenna.tcl flow/reports.tcl $(PNR_DIR)/6_route.odb
 
 $(PNR_DIR)/stamps/1_floorplan: $(PNR_FLOORPLAN_INPUTS) FORCE
