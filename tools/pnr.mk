@@ -43,14 +43,15 @@ pnr-gds:       $(PNR_GDS)
 # Stages
 # ==================================================================
 
-# $(call pnr_stage,script,stage): run one stage script. Besides its
-# own checks, a stage fails where laypnr warns that a constraint
-# matched no object or did nothing.
+# $(call pnr_stage,script,stage[,folder]): run one stage script, with
+# its log in the folder (default $(PNR_DIR)). Besides its own checks,
+# a stage fails where laypnr warns that a constraint matched no object
+# or did nothing.
 define pnr_stage
-	@mkdir -p $(PNR_DIR)/logs
-	laypnr -no_init -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(PNR_DIR)/logs/$(2).log 2>&1 \
-	    || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }
-	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(PNR_DIR)/logs/$(2).log \
+	@mkdir -p $(or $(3),$(PNR_DIR))/logs
+	laypnr -no_init -threads $(PNR_THREADS) -exit flow/$(1).tcl > $(or $(3),$(PNR_DIR))/logs/$(2).log 2>&1 \
+	    || { tail -n 40 $(or $(3),$(PNR_DIR))/logs/$(2).log; exit 1; }
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(or $(3),$(PNR_DIR))/logs/$(2).log \
 	    || { echo "$(2): a constraint matches nothing"; exit 1; }
 endef
 
@@ -138,16 +139,22 @@ GDS_LEF        := $(PNR_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PNR_PLATFORM)/lef/s
 GDS_LAYOUTS    := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_KIT)/gds/$(macro).gds)
 GDS_INPUTS     := flow/gds.py $(PNR_DIR)/neuro_tile.def $(GDS_TECH) $(GDS_LEF) $(GDS_LAYOUTS)
 
+# $(call stream_gds,def,folder): the GDS of a routed DEF, with the
+# run-time technology and the log in the folder
+define stream_gds
+	@mkdir -p $(2)/logs
+	klayout -zz -r flow/gds.py \
+	    -rd def_file=$(1) -rd gds_file=$@ -rd work_dir=$(2)/klayout \
+	    -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEF)" -rd cell_gds="$(GDS_LAYOUTS)" \
+	    > $(2)/logs/gds.log 2>&1 || { tail -n 20 $(2)/logs/gds.log; exit 1; }
+	@! grep -m 5 '^Warning' $(2)/logs/gds.log || { echo "gds: KLayout warned while streaming"; exit 1; }
+endef
+
 $(PNR_DIR)/stamps/gds: $(GDS_INPUTS) FORCE
 	$(call write_stamp,$(GDS_INPUTS),$(PNR_GDS) $(shell klayout -v))
 
 $(PNR_GDS): $(PNR_DIR)/stamps/gds
-	@mkdir -p $(PNR_DIR)/logs
-	klayout -zz -r flow/gds.py \
-	    -rd def_file=$(PNR_DIR)/neuro_tile.def -rd gds_file=$@ -rd work_dir=$(PNR_DIR)/klayout \
-	    -rd tech_file=$(GDS_TECH) -rd lef_files="$(GDS_LEF)" -rd cell_gds="$(GDS_LAYOUTS)" \
-	    > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/gds.log; exit 1; }
-	@! grep -m 5 '^Warning' $(PNR_DIR)/logs/gds.log || { echo "gds: KLayout warned while streaming"; exit 1; }
+	$(call stream_gds,$(PNR_DIR)/neuro_tile.def,$(PNR_DIR))
 
 # ==================================================================
 # Checks
@@ -270,6 +277,66 @@ $(HANDOFF_DIR)/neuro_tile_%.lib: export VIEW = $*
 $(HANDOFF_DIR)/neuro_tile_%.lib: export VIEW_SDC = $(HANDOFF_SDC)
 $(HANDOFF_DIR)/neuro_tile_%.lib: $(PNR_DIR)/7_fix.odb flow/views.tcl $(HANDOFF_SDC)
 	$(call pnr_stage,views,view_$*)
+
+# ==================================================================
+# Timing ECO at 79 MHz
+# ==================================================================
+
+# The revision is made from the routed base alone, and each round
+# changes only what fails at 12.658 ns on the sign-off extraction.
+# The base's DEF is kept beside it as the start of the frozen check.
+# OpenROAD's antenna check of the result must pass, as for the base.
+ECO_DIR        ?= build/eco
+ECO_DEF        := $(ECO_DIR)/neuro_tile_eco79.def
+ECO_GDS        ?= build/neuro_tile_eco79.gds
+ECO_INPUTS     := $(PNR_COMMON) flow/eco.tcl $(PNR_DIR)/7_fix.odb
+ECO_GDS_INPUTS := flow/gds.py $(ECO_DEF) $(GDS_TECH) $(GDS_LEF) $(GDS_LAYOUTS)
+
+export ECO_DIR
+
+.PHONY: pnr-eco pnr-eco-gds eco-limit-fails
+
+pnr-eco:     $(ECO_DIR)/eco.odb $(ECO_DIR)/base.def
+pnr-eco-gds: $(ECO_GDS)
+
+$(ECO_DIR)/stamps/eco: $(ECO_INPUTS) FORCE
+	$(call write_stamp,$(ECO_INPUTS),$(PNR_SETTINGS) $(shell openroad -version))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco
+	$(call pnr_stage,eco,eco,$(ECO_DIR))
+	ANTENNA_DEF=$(ECO_DEF) ANTENNA_LIST=$(ECO_DIR)/reports/eco_antenna_near.tsv ANTENNA_STRICT=1 \
+	    openroad -no_init -exit flow/antenna.tcl > $(ECO_DIR)/logs/eco_antenna.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/logs/eco_antenna.log; rm -f $@; exit 1; }
+	@grep "^antenna:" $(ECO_DIR)/logs/eco_antenna.log
+	@grep -E "^(round [0-9]+:|eco:)" $(ECO_DIR)/logs/eco.log
+
+$(ECO_DEF): $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/base.def: $(PNR_DIR)/7_fix.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/neuro_tile.def $@
+
+$(ECO_DIR)/stamps/gds: $(ECO_GDS_INPUTS) FORCE
+	$(call write_stamp,$(ECO_GDS_INPUTS),$(ECO_GDS) $(shell klayout -v))
+
+$(ECO_GDS): $(ECO_DIR)/stamps/gds
+	$(call stream_gds,$(ECO_DEF),$(ECO_DIR))
+
+# One round at 11.0 ns with a limit of 0.01% of the base's instances
+# must stop on the limit, since repair resizes some 80 cells there.
+# Like the reset timing checks, the rule names no stage database, and
+# a missing one fails in the script.
+ECO_FAILS_DIR := build/eco_limit
+ECO_FAILS_LOG := $(ECO_FAILS_DIR)/logs/eco.log
+
+eco-limit-fails:
+	@mkdir -p $(ECO_FAILS_DIR)/logs
+	@if ECO_DIR=$(ECO_FAILS_DIR) ECO_PERIOD=11.0 ECO_CHANGE_LIMIT=0.01 ECO_ROUNDS=1 \
+	    laypnr -no_init -threads $(PNR_THREADS) -exit flow/eco.tcl > $(ECO_FAILS_LOG) 2>&1; \
+	then echo "eco-limit-fails: FAIL, the round passed a limit of 0.01%"; exit 1; fi
+	@grep -m 1 'eco: round 1 would change' $(ECO_FAILS_LOG) \
+	    || { tail -n 5 $(ECO_FAILS_LOG); echo "eco-limit-fails: FAIL, the run did not stop on the limit, log $(ECO_FAILS_LOG)"; exit 1; }
+	@echo "eco-limit-fails: PASS, the round stopped on the change limit"
 
 # ==================================================================
 # Picture
