@@ -310,6 +310,7 @@ proc cell_class {inst stage step} {
                 switch -glob -- $step {
                     5_placement  { return "timing-driven placement" }
                     5_clock_tree { return "clock tree" }
+                    5_reset_tree { return "reset tree" }
                     *_setup*     { return setup }
                     *_hold       { return hold }
                     6_antenna - 6_detail_route {

@@ -233,6 +233,12 @@ set reset_tree_buffer sky130_fd_sc_hd__buf_16
 set reset_tree_fanout 4
 set reset_tree_wire   600.0
 
+# The gates that the core reset drives at the SRAM selects and mesh
+# outputs start from their own buffer beside the synchronizer, and
+# repair buffers their net as any timed path.
+set reset_gate_buffer   sky130_fd_sc_hd__buf_8
+set reset_gate_inverter sky130_fd_sc_hd__inv_4
+
 # Latest arrival at a reset load from its synchronizer's clock pin at
 # the slow corner on placement estimates, 6.65 ns when first built.
 set reset_tree_bound  7.5

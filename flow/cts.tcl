@@ -151,8 +151,10 @@ set reset_trees {
     core {u_core_reset.reset_stage2_n*}
     ring {u_ring_reset.reset_stage2_n*}
 }
-foreach {name pattern} $reset_trees {
-    build_reset_tree $name $pattern
+list_new_cells 5_reset_tree {
+    foreach {name pattern} $reset_trees {
+        build_reset_tree $name $pattern
+    }
 }
 detailed_placement
 

@@ -11,24 +11,26 @@ proc reset_source {pattern} {
     return [$::block findInst [get_full_name [lindex $cells 0]]]
 }
 
-proc is_buffer_master {master} {
+# buffer, inverter or "" for a master
+proc repeater_kind {master} {
     set cell [lindex [get_lib_cells */[$master getName]] 0]
     if {[get_property $cell is_inverter]} {
-        error "reset net reaches inverter [$master getName], whose loads cannot join the tree"
+        return inverter
     }
-    return [get_property $cell is_buffer]
+    return [expr {[get_property $cell is_buffer] ? "buffer" : ""}]
 }
 
-# Buffers and load pins behind a net, with the buffers by depth.
-# Every input pin of another cell is a load.
+# Buffers and inverters behind a net, by depth, and the load pins with
+# the number of inversions before each. Every input pin of another cell
+# is a load.
 proc reset_fanout {net} {
     set levels {}
     set loads  {}
-    set nets   [list $net]
+    set nets   [list $net 0]
     while {[llength $nets] > 0} {
-        set buffers {}
-        set next    {}
-        foreach net $nets {
+        set repeaters {}
+        set next      {}
+        foreach {net parity} $nets {
             if {[llength [$net getBTerms]] > 0} {
                 error "reset net [$net getName] reaches a port"
             }
@@ -37,24 +39,42 @@ proc reset_fanout {net} {
                     continue
                 }
                 set inst [$iterm getInst]
-                if {![is_buffer_master [$inst getMaster]]} {
-                    lappend loads $iterm
+                set kind [repeater_kind [$inst getMaster]]
+                if {$kind eq ""} {
+                    lappend loads [list $iterm $parity]
                     continue
                 }
-                lappend buffers $inst
+                lappend repeaters $inst
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
+                        lappend next [$output getNet] [expr {$kind eq "inverter" ? 1 - $parity : $parity}]
                     }
                 }
             }
         }
-        if {[llength $buffers] > 0} {
-            lappend levels $buffers
+        if {[llength $repeaters] > 0} {
+            lappend levels $repeaters
         }
         set nets $next
     }
     return [list $levels $loads]
+}
+
+# Loads of a given parity, as pins
+proc loads_of {loads parity} {
+    lmap load $loads {
+        lassign $load iterm load_parity
+        if {$load_parity != $parity} continue
+        set iterm
+    }
+}
+
+# Clear and preset pins among the loads (want 1), or the others
+proc clear_pins {loads want} {
+    lmap iterm $loads {
+        if {([[$iterm getMTerm] getName] in {RESET_B SET_B}) != $want} continue
+        set iterm
+    }
 }
 
 proc pin_name {iterm} {
@@ -149,20 +169,71 @@ proc centroid {items} {
     return [list $x $y]
 }
 
-# Tree from the synchronizer's output: repair buffers out, leaf
+# Tree from the synchronizer's output: earlier buffers out, leaf
 # buffers over clusters of load pins, then clusters of the level
 # below, and one root buffer beside the synchronizer
 proc build_reset_tree {name pattern} {
     set source [reset_source $pattern]
-    lassign [reset_fanout [[$source findITerm Q] getNet]] levels loads
-    set old_buffers [concat {*}$levels]
-    if {[llength $old_buffers] > 0} {
-        remove_buffers [get_cells [lmap inst $old_buffers {$inst getName}]]
-    }
-    set net [[$source findITerm Q] getNet]
+    set net    [[$source findITerm Q] getNet]
+    set root   [get_full_name [get_nets [$net getName]]]
     lassign [reset_fanout $net] levels loads
-    if {[llength $levels] > 0} {
-        error "$name reset: [llength [concat {*}$levels]] buffers are left on [$net getName]"
+
+    # Synthesis and repair leave buffers and inverter pairs on the net.
+    # Every load goes back on the synchronizer's output, or behind one
+    # inverter beside it where the load takes the inverted reset.
+    set old_repeaters [concat {*}$levels]
+    set old_nets {}
+    foreach inst $old_repeaters {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend old_nets [[$iterm getNet] getName]
+            }
+        }
+    }
+    set pins [lmap load $loads {pin_name [lindex $load 0]}]
+    foreach pin $pins {
+        disconnect_pin [get_nets [[[$::block findITerm $pin] getNet] getName]] [get_pins $pin]
+    }
+    foreach inst $old_repeaters {
+        delete_instance [get_cells [$inst getName]]
+    }
+    foreach old_net [lsort -unique $old_nets] {
+        delete_net [get_nets $old_net]
+    }
+    set inverted [loads_of $loads 1]
+    foreach load $loads {
+        if {[lindex $load 1] == 0} {
+            connect_pin [get_nets $root] [get_pins [pin_name [lindex $load 0]]]
+        }
+    }
+    if {[llength $inverted] > 0} {
+        lassign [$source getLocation] x y
+        make_instance reset_gate_${name}_n [lindex [get_lib_cells */$::reset_gate_inverter] 0]
+        set inverter [$::block findInst reset_gate_${name}_n]
+        $inverter setLocation $x $y
+        $inverter setPlacementStatus PLACED
+        make_net reset_gate_${name}_n
+        connect_pin [get_nets $root] [get_pins reset_gate_${name}_n/A]
+        connect_pin [get_nets reset_gate_${name}_n] [get_pins reset_gate_${name}_n/Y]
+        foreach iterm $inverted {
+            connect_pin [get_nets reset_gate_${name}_n] [get_pins [pin_name $iterm]]
+        }
+    }
+    lassign [reset_fanout $net] levels loads
+    if {[llength [concat {*}$levels]] != [expr {[llength $inverted] > 0}]} {
+        error "$name reset: [llength [concat {*}$levels]] buffers and inverters are left on [$net getName]"
+    }
+    set loads [loads_of $loads 0]
+
+    # Data pins (the gates that the synchronized reset drives at the
+    # SRAM selects and mesh outputs) are timed paths that repair must be
+    # free to buffer, so they hang on a net of their own.
+    set data_loads [clear_pins $loads 0]
+    set loads      [clear_pins $loads 1]
+    if {[llength $data_loads] > 0} {
+        lassign [$source getLocation] x y
+        set place [centroid [list [list {} [microns $x] [microns $y]]]]
+        tree_buffer reset_gate_${name} $::reset_gate_buffer $place [lmap iterm $data_loads {pin_name $iterm}]
     }
 
     set ::reset_tree_cells {}
@@ -210,8 +281,9 @@ proc build_reset_tree {name pattern} {
         set_dont_touch [get_cells [$inst getName]]
         set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
     }
-    puts [format "%s reset: %d load pins, %d repair buffers removed, %d tree buffers in %d levels" \
-              $name [llength $loads] [llength $old_buffers] [llength $::reset_tree_cells] $level]
+    puts [format "%s reset: %d clear and preset pins, %d data pins, %d buffers and inverters removed, %d tree buffers in %d levels" \
+              $name [llength $loads] [expr {[llength $data_loads] + [llength $inverted]}] [llength $old_repeaters] \
+              [llength $::reset_tree_cells] $level]
 }
 
 # ==================================================================
@@ -249,6 +321,7 @@ proc reset_arrivals {source loads corner} {
 proc check_reset_tree {name pattern} {
     set source [reset_source $pattern]
     lassign [reset_fanout [[$source findITerm Q] getNet]] levels loads
+    set loads [clear_pins [loads_of $loads 0] 1]
     lassign [lindex [reset_arrivals $source $loads slow] 1] latest pin
     puts [format "%s reset: latest arrival %.3f ns at %s" $name $latest $pin]
     if {$latest > $::reset_tree_bound} {
@@ -294,6 +367,11 @@ proc report_reset_trees {file_name trees} {
     foreach {name pattern} $trees {
         set source [reset_source $pattern]
         lassign [reset_fanout [[$source findITerm Q] getNet]] levels loads
+        set loads    [clear_pins [loads_of $loads 0] 1]
+        set levels   [lmap level $levels {lmap inst $level {
+            if {![string match reset_tree_* [$inst getName]]} continue
+            set inst
+        }}]
         set by_level [dict create]
         foreach inst [concat {*}$levels] {
             regexp {_(root|L[0-9]+)(_[0-9]+)?(_R.*)?$} [$inst getName] -> level number repeater
