@@ -204,10 +204,12 @@ set clock_max_skew    0.15
 # Rows between the core's north edge and each clock's root buffer
 set root_buffer_depth 2
 
-# Hold slack kept at the fast corner after the clock tree. Global
-# routes read hold up to 0.2 ns worse than the placement estimates,
-# and the route stage repairs only what then fails.
-set hold_margin 0.20
+# Hold slack kept at the fast corner after the clock tree, and the
+# route stage repairs only what then fails. Extraction took 0.07 ns
+# off the tree stage's hold. At 0.20 ns, 2,041 of the 2,221 hold
+# buffers sat on shift paths between flops of different clock leaves
+# and served only the margin (Record 9).
+set hold_margin 0.10
 
 # Share of each slew and capacitance limit, in percent, that repair
 # keeps in hand, and the longest wire it leaves without a buffer.
