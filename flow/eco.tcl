@@ -5,6 +5,7 @@
 source flow/config.tcl
 set stage_input $pnr_dir/7_fix.odb
 source flow/setup.tcl
+source flow/reports.tcl
 
 set eco_dir build/eco
 if {[info exists ::env(ECO_DIR)]} {
@@ -505,12 +506,8 @@ try {
                 odb::dbWire_destroy [$net getWire]
             }
         }
-        set congestion $reports/round_${round}_congestion.rpt
-        file delete $congestion
-        global_route -end_incremental -congestion_report_file $congestion
-        if {[file exists $congestion]} {
-            error "eco: incremental global route leaves overflow, see $congestion"
-        }
+        global_route_checked $reports/round_${round}_congestion.rpt $reports/round_${round}_congestion.txt \
+            $pnr_dir/reports/6_congestion_accepted.rpt -end_incremental
 
         set drc_report $reports/round_${round}_drc.rpt
         detailed_route \
@@ -572,6 +569,11 @@ if {$antenna_total > 0} {
 write_db  $eco_dir/eco.odb
 write_def $eco_dir/${design_top}_eco79.def
 write_verilog -remove_cells [list $tap_master] $eco_dir/eco.v
+
+# The extraction of the last state measured, for the hand-off views
+foreach corner {slow fast} {
+    file copy -force $eco_dir/[string map {" " _} $label]_$corner.spef $eco_dir/eco_$corner.spef
+}
 
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 -fields {slew cap fanout} \
     > $reports/eco_timing_$eco_period.rpt

@@ -235,7 +235,7 @@ foreach inst [$block getInsts] {
 # Each round edits, legalizes and routes, and is then judged on a
 # fresh extraction.
 remove_fillers
-file delete $reports/7_route_drc.rpt
+file delete $reports/7_route_drc.rpt $reports/7_fix_congestion.txt
 
 # The fix routes a few nets among finished wires, so every track is
 # offered to the global router. With the routing stage's adjustments
@@ -293,11 +293,8 @@ for {set round 1} {$round <= 3} {incr round} {
             odb::dbWire_destroy $wire
         }
     }
-    file delete $reports/7_congestion.rpt
-    global_route -end_incremental -congestion_report_file $reports/7_congestion.rpt
-    if {[file exists $reports/7_congestion.rpt]} {
-        error "incremental global route leaves overflow, see $reports/7_congestion.rpt"
-    }
+    global_route_checked $reports/7_congestion.rpt $reports/7_fix_congestion.txt \
+        $reports/6_congestion_accepted.rpt -end_incremental
 
     detailed_route \
         -output_drc           $reports/7_route_drc.rpt \

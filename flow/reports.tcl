@@ -123,3 +123,40 @@ proc list_new_cells {tag script} {
     puts "$tag: [llength $added] cells added, [expr {[dict size $before] - $kept}] removed"
     return $result
 }
+
+# The adjustments hold back part of every layer, and an edge over that
+# adjusted capacity that still has free tracks is left to detailed
+# routing, which has routed such edges clean (Records 5 to 8). An edge
+# short of tracks stops the stage. An incremental route tells neither,
+# so there only the edges that the first route accepted may stay over.
+# The tightest area is kept for the run record, as the room that an
+# ECO has left.
+proc gcell_edges {report_file} {
+    if {![file exists $report_file]} {
+        return {}
+    }
+    set channel [open $report_file]
+    set edges [regexp -all -inline -line {^\s*bbox = .*$} [read $channel]]
+    close $channel
+    return [lmap edge $edges {string trim $edge}]
+}
+
+proc global_route_checked {report_file summary_file accepted_file args} {
+    set accepted [gcell_edges $accepted_file]
+    file delete $report_file
+    tee -variable text [list global_route {*}$args -congestion_report_file $report_file]
+    set summary [open $summary_file a]
+    if {[regexp -line {GRT-9011\] (Tightest area .*)$} $text -> tightest]} {
+        puts $summary $tightest
+    }
+    set edges [gcell_edges $report_file]
+    set new   [lmap edge $edges {if {$edge in $accepted} continue; set edge}]
+    if {[llength $edges] > 0} {
+        puts $summary "[llength $edges] gcell edges over the adjusted capacity, see $report_file"
+    }
+    close $summary
+    if {[llength $new] > 0 && ![regexp {all have free tracks} $text]} {
+        error "global route leaves [llength $new] gcell edges over capacity with no free track or not seen before,\
+               see $report_file"
+    }
+}

@@ -20,26 +20,16 @@ read_sdc $sdc_file
 # Global route
 # ==================================================================
 
-# The router accepts a route whose overflow still finds free tracks,
-# so the congestion report, which is written only when some edge is
-# over capacity, stops the stage.
-proc check_overflow {report_file} {
-    if {![file exists $report_file]} {
-        return
-    }
-    set channel [open $report_file]
-    set edges [regexp -all -line {^violation type:} [read $channel]]
-    close $channel
-    error "global route leaves $edges gcell edges over capacity, see $report_file"
-}
-
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-file delete $reports/6_congestion.rpt
-global_route -verbose -congestion_report_file $reports/6_congestion.rpt
-check_overflow $reports/6_congestion.rpt
+file delete $reports/6_route_congestion.txt
+global_route_checked $reports/6_congestion.rpt $reports/6_route_congestion.txt "" -verbose
+file delete $reports/6_congestion_accepted.rpt
+if {[file exists $reports/6_congestion.rpt]} {
+    file copy $reports/6_congestion.rpt $reports/6_congestion_accepted.rpt
+}
 
 # ==================================================================
 # Repair on global routes
@@ -73,9 +63,8 @@ if {$setup_slack < 0 || $hold_slack < 0 || $limit_count > 0} {
         list_new_cells 6_hold {repair_timing -hold -skip_pin_swap}
     }
     detailed_placement
-    file delete $reports/6_congestion.rpt
-    global_route -end_incremental
-    check_overflow $reports/6_congestion.rpt
+    global_route_checked $reports/6_congestion.rpt $reports/6_route_congestion.txt \
+        $reports/6_congestion_accepted.rpt -end_incremental
     estimate_parasitics -global_routing
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
