@@ -452,7 +452,7 @@ check-views-fails: $(HANDOFF_BAD_LIB)
 ECO_DIR        ?= build/eco
 ECO_DEF        := $(ECO_DIR)/neuro_tile_eco79.def
 ECO_GDS        ?= build/neuro_tile_eco79.gds
-ECO_INPUTS     := $(PNR_COMMON) flow/eco.tcl $(PNR_DIR)/7_fix.odb
+ECO_INPUTS     := $(PNR_COMMON) flow/eco.tcl flow/reports.tcl $(PNR_DIR)/7_fix.odb
 ECO_GDS_INPUTS := flow/gds.py $(ECO_DEF) $(GDS_TECH) $(GDS_LEF) $(GDS_LAYOUTS)
 
 export ECO_DIR
