@@ -16,8 +16,10 @@ foreach sram $sram_masters {
 }
 read_def $::env(ANTENNA_DEF)
 
-# Every ratio at or above this share of its limit is listed
-set near_share 0.90
+# Every ratio within the repair margin of its limit is listed for the
+# fix stage, and those at 90% or more are counted.
+set near_share   [expr {1.0 - $antenna_margin / 100.0}]
+set report_share 0.90
 
 set full_report [file rootname $::env(ANTENNA_LIST)].rpt
 set violations  [check_antennas -verbose -report_file $full_report]
@@ -30,6 +32,7 @@ set report [open $full_report]
 set table  [open $::env(ANTENNA_LIST) w]
 puts $table [join {net pin layer ratio limit rule} "\t"]
 set near_count 0
+set high_count 0
 while {[gets $report line] >= 0} {
     set line [string trim $line]
     switch -glob -- $line {
@@ -51,6 +54,9 @@ while {[gets $report line] >= 0} {
             if {$limit > 0 && $ratio >= $near_share * $limit} {
                 puts $table [join [list $net $pin $layer $ratio $limit $rule] "\t"]
                 incr near_count
+                if {$ratio >= $report_share * $limit} {
+                    incr high_count
+                }
             }
         }
     }
@@ -61,7 +67,8 @@ close $table
 # The full report holds every net and runs to over 100 MB
 file delete $full_report
 
-puts "antenna: $violations violations, $near_count ratios at [expr {round($near_share * 100)}]% of their limit or more"
+puts "antenna: $violations violations, $high_count ratios at [expr {round($report_share * 100)}]% of their limit or more,\
+      $near_count at [expr {round($near_share * 100)}]% or more"
 if {[info exists ::env(ANTENNA_STRICT)] && $violations > 0} {
     error "$violations antenna violations remain, see $::env(ANTENNA_LIST)"
 }

@@ -266,9 +266,15 @@ set layer_adjustments {
     met5 0.10
 }
 
-# Antenna ratios are repaired to this many percent below the limit
-set diode_cell     sky130_fd_sc_hd__diode_2
-set antenna_margin 30
+# Antenna ratios are repaired to this many percent below the limit.
+# A gate whose limit is above the plain one already counts diffusion,
+# and each further diode raises its side-area limit by 174, up to a
+# cap of diodes for one gate.
+set diode_cell          sky130_fd_sc_hd__diode_2
+set antenna_margin      30
+set antenna_plain_limit 400.0
+set antenna_diode_gain  174.0
+set antenna_diode_cap   10
 
 # The router gives up after this many iterations, with the violations
 # left in its report

@@ -126,10 +126,11 @@ proc stronger_master {master} {
     return $best
 }
 
-set resized  {}
-set inserted {}
-set diodes   {}
-set touched  {}
+set resized     {}
+set inserted    {}
+set diodes      {}
+set diode_count 0
+set touched     {}
 
 # A driver that has no stronger size gets a buffer halfway along the
 # wire, since the old parasitics stay on the net until it is routed
@@ -185,30 +186,60 @@ proc repair_slew {pin_name} {
 # the ratios near their limits, and each listed gate gets a diode.
 set diode_master [[ord::get_db] findMaster $diode_cell]
 
-proc add_diode {net_name pin_name} {
+proc add_diode {net_name pin_name count} {
     set net   [$::block findNet $net_name]
     set iterm [$::block findITerm $pin_name]
     if {$net eq "NULL" || $iterm eq "NULL"} {
         error "antenna list names $net_name at $pin_name, which the database lacks"
     }
-    lassign [$iterm getAvgXY] found x y
+    # Beside the gate in its own row, on the side of its pin, so that the
+    # router joins the diode on the gate's own metal. One a row away was
+    # joined over met2, and the check then gave the gate's met1 no credit
+    # for it. A macro pin's diodes go to the pin, and legalization takes
+    # them to the nearest row.
+    set gate  [$iterm getInst]
+    set box   [$gate getBBox]
+    set width [$::diode_master getWidth]
+    lassign [$iterm getAvgXY] found pin_x pin_y
     if {!$found} {
-        lassign [center [$iterm getInst]] x y
+        lassign [center $gate] pin_x pin_y
     }
-    set diode [odb::dbInst_create $::block $::diode_master fix_diode_[expr {[dict size $::diodes] + 1}]]
-    [$diode findITerm DIODE] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    dict set ::diodes $pin_name [$diode getName]
+    for {set index 0} {$index < $count} {incr index} {
+        set diode [odb::dbInst_create $::block $::diode_master fix_diode_[incr ::diode_count]]
+        [$diode findITerm DIODE] connect $net
+        if {[[$gate getMaster] isBlock]} {
+            $diode setLocation $pin_x $pin_y
+        } elseif {2 * $pin_x < [$box xMin] + [$box xMax]} {
+            $diode setOrient [$gate getOrient]
+            $diode setLocation [expr {[$box xMin] - ($index + 1) * $width}] [$box yMin]
+        } else {
+            $diode setOrient [$gate getOrient]
+            $diode setLocation [expr {[$box xMax] + $index * $width}] [$box yMin]
+        }
+        $diode setPlacementStatus PLACED
+        dict lappend ::diodes $pin_name [$diode getName]
+    }
     dict set ::touched $net_name 1
+}
+
+# A gate whose limit already counts diffusion, as on long met4 wires to
+# the SRAM inputs, gains 174 on its side-area limit for each diode
+# (400 per um2 of diffusion, 0.4347 um2 a diode), so it gets enough
+# diodes to bring the ratio under the repair margin.
+proc diodes_needed {ratio limit} {
+    if {$limit <= $::antenna_plain_limit} {
+        return 1
+    }
+    set target [expr {$ratio / (1.0 - $::antenna_margin / 100.0)}]
+    return [expr {max(1, min($::antenna_diode_cap, int(ceil(($target - $limit) / $::antenna_diode_gain))))}]
 }
 
 set antenna_pins {}
 set table [open $reports/6_route_antenna_near.tsv]
 gets $table
 while {[gets $table line] >= 0} {
-    lassign [split $line "\t"] net_name pin_name
-    dict set antenna_pins $pin_name $net_name
+    lassign [split $line "\t"] net_name pin_name layer ratio limit
+    dict set antenna_pins $pin_name [list $net_name [diodes_needed $ratio $limit]]
 }
 close $table
 
@@ -265,14 +296,14 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach pin_name $violators {
         repair_slew $pin_name
     }
-    dict for {pin_name net_name} $antenna_pins {
-        add_diode $net_name $pin_name
+    dict for {pin_name entry} $antenna_pins {
+        add_diode {*}[linsert $entry 1 $pin_name]
     }
     set antenna_pins {}
 
     # Only new and resized cells may move
     set moving [dict create]
-    foreach name [concat [dict keys $resized] [dict keys $inserted] [dict values $diodes]] {
+    foreach name [concat [dict keys $resized] [dict keys $inserted] {*}[dict values $diodes]] {
         dict set moving $name 1
     }
     set locked {}
@@ -350,15 +381,17 @@ dict for {name old} $resized {
 dict for {name cell} $inserted {
     puts $summary [format "%-8s %-40s %-28s %s" buffer $name - $cell]
 }
-dict for {pin name} $diodes {
-    puts $summary [format "%-8s %-40s %-28s %s at %s" diode $name - $diode_cell $pin]
+dict for {pin names} $diodes {
+    foreach name $names {
+        puts $summary [format "%-8s %-40s %-28s %s at %s" diode $name - $diode_cell $pin]
+    }
 }
 puts $summary ""
 puts $summary "rerouted nets: [join [lsort [dict keys $touched]] { }]"
 close $summary
 
 puts [format "fix: %d cells resized, %d buffers and %d diodes added, %d nets rerouted in %d rounds" \
-    [dict size $resized] [dict size $inserted] [dict size $diodes] [dict size $touched] [expr {$round - 1}]]
+    [dict size $resized] [dict size $inserted] $diode_count [dict size $touched] [expr {$round - 1}]]
 puts "fix: $slew_count pins over $slew_limit ns, $antenna_count antenna and $drc_count DRC violations"
 
 if {$slew_count > 0 || $antenna_count > 0 || $drc_count > 0} {
