@@ -24,6 +24,7 @@ PNR_COMMON     := flow/config.tcl flow/setup.tcl $(PNR_SDC) $(PNR_VIEWS)
 
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_SRAM_VIEWS
 
+.PHONY: pnr-congestion-image
 .PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-scan pnr-image pnr-early \
         pnr-cts pnr-route pnr-fix pnr-gds pnr-route-image check-floorplan check-floorplan-fails \
         check-utilization-fails check-reset-timing check-reset-timing-fails
@@ -520,3 +521,14 @@ $(PNR_DIR)/images/7_fix.png: $(PNR_DIR)/7_fix.odb flow/image.tcl
 	    || { tail -n 20 $(PNR_DIR)/logs/route_image.log; exit 1; }
 
 pnr-route-image: $(PNR_DIR)/images/7_fix.png
+
+# Global-route congestion of the tree stage's layout, drawn by
+# OpenROAD's own router and heat map, which need its window system
+$(PNR_DIR)/images/congestion.png: $(PNR_DIR)/5_cts.odb flow/congestion_image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/5_cts.def IMAGE_FILE=$@ \
+	    openroad -no_init -gui -exit flow/congestion_image.tcl > $(PNR_DIR)/logs/congestion_image.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/logs/congestion_image.log; exit 1; }
+	@test -s $@ || { echo "$@: no picture written"; exit 1; }
+
+pnr-congestion-image: $(PNR_DIR)/images/congestion.png
