@@ -9,7 +9,7 @@ include tools/checks.mk
 SIGNOFF_CONFIG := signoff/neuro_tile.toml
 CI_DIR         := build/ci
 
-.PHONY: all test function placed-equiv ci signoff
+.PHONY: all test function placed-equiv ci signoff signoff-eco signoff-all views-eco-commit
 
 all: pnr
 
@@ -49,11 +49,30 @@ test: ci
 # Sign-off
 # ==================================================================
 
-# Every stage to GDS, the project's own checks on the routed layout,
-# then the whole sign-off run
+# The base: every stage to GDS, the project's own checks on the routed
+# layout, the hand-off views and their read-back, then the whole
+# sign-off run
 signoff: pnr-gds check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/7_fix.v
 	$(MAKE) reset-x
 	$(MAKE) check-reset-timing RESET_TIMING_STAGE=7_fix
 	$(MAKE) ring-pair
+	$(MAKE) views check-views
 	signoff run $(SIGNOFF_CONFIG)
+
+# The 79 MHz revision, made from the routed base by the ECO stage
+ECO_SIGNOFF_CONFIG := signoff/neuro_tile_eco79.toml
+ECO_VIEWS          := HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO_DIR)/eco_slow.spef \
+                      HANDOFF_SPEF_FAST=$(ECO_DIR)/eco_fast.spef HANDOFF_PERIOD=12.658 \
+                      HANDOFF_DIR=$(ECO_DIR)/views HANDOFF_COMMIT_DIR=views/eco79
+
+signoff-eco: pnr-eco pnr-eco-gds
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/eco.v
+	$(MAKE) views check-views $(ECO_VIEWS)
+	signoff run $(ECO_SIGNOFF_CONFIG)
+
+views-eco-commit: pnr-eco
+	$(MAKE) views-commit $(ECO_VIEWS)
+
+# Both revisions from the sources, each with its whole sign-off
+signoff-all: signoff signoff-eco

@@ -162,3 +162,26 @@ sources.VGND = [
 module = "nt_ring_stage"
 text   = ["default: ;"]
 reason = "byte_count is set to 1 by a command header and consuming ends at byte 3 of a read or byte 7 of a write, so the count is never 0 while a byte is consumed"
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# The text views are committed by make views-commit and must equal the
+# views that the build writes again
+
+[[rebuilt]]
+committed = "views/base/*.lef"
+built     = "$pnr_dir/views/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built     = "$pnr_dir/views/*.lib"
+
+[[rebuilt]]
+committed = "views/base/*.sdc"
+built     = "$pnr_dir/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/base/*.txt"
+built     = "$pnr_dir/views/*.txt"

@@ -199,3 +199,26 @@ sources.VGND = [
 module = "nt_ring_stage"
 text   = ["default: ;"]
 reason = "byte_count is set to 1 by a command header and consuming ends at byte 3 of a read or byte 7 of a write, so the count is never 0 while a byte is consumed"
+
+# ==================================================================
+# Hand-off views
+# ==================================================================
+
+# The text views are committed by make views-commit and must equal the
+# views that the build writes again
+
+[[rebuilt]]
+committed = "views/eco79/*.lef"
+built     = "$eco_dir/views/*.lef"
+
+[[rebuilt]]
+committed = "views/eco79/*.lib"
+built     = "$eco_dir/views/*.lib"
+
+[[rebuilt]]
+committed = "views/eco79/*.sdc"
+built     = "$eco_dir/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/eco79/*.txt"
+built     = "$eco_dir/views/*.txt"
