@@ -108,14 +108,16 @@ proc bisect {items count span} {
                    [bisect [lrange $sorted $half end] $count $span]]
 }
 
-# New buffer and net, both under the given name. The tool adds a
-# number of its own to the names it is given.
+# New buffer under the given name, and its output net with _net added.
+# The tool adds a number of its own to the names it is given. A net and
+# a cell of one name share an entry of the SPEF name map, and sign-off
+# then found the net without parasitics.
 proc tree_buffer {label cell place pins} {
     set buffer [insert_buffer -buffer_cell $cell -location $place -load_pins [get_pins $pins] \
                     -buffer_name $label -net_name $label]
     set inst [$::block findInst [get_full_name $buffer]]
     $inst rename $label
-    [[$inst findITerm X] getNet] rename $label
+    [[$inst findITerm X] getNet] rename ${label}_net
     return $inst
 }
 
@@ -212,11 +214,11 @@ proc build_reset_tree {name pattern} {
         set inverter [$::block findInst reset_gate_${name}_n]
         $inverter setLocation $x $y
         $inverter setPlacementStatus PLACED
-        make_net reset_gate_${name}_n
+        make_net reset_gate_${name}_n_net
         connect_pin [get_nets $root] [get_pins reset_gate_${name}_n/A]
-        connect_pin [get_nets reset_gate_${name}_n] [get_pins reset_gate_${name}_n/Y]
+        connect_pin [get_nets reset_gate_${name}_n_net] [get_pins reset_gate_${name}_n/Y]
         foreach iterm $inverted {
-            connect_pin [get_nets reset_gate_${name}_n] [get_pins [pin_name $iterm]]
+            connect_pin [get_nets reset_gate_${name}_n_net] [get_pins [pin_name $iterm]]
         }
     }
     lassign [reset_fanout $net] levels loads
