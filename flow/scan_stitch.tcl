@@ -162,8 +162,18 @@ foreach inst [$block getInsts] {
 # ==================================================================
 
 # The ports get buffers of their own, and scan_en its buffer tree
-# from repair_design.
+# from repair_design. The buffers of the two reset pins, which drive a
+# synchronizer's first flop alone, are kept from later repair. Repair
+# once swapped the one on rst_n for a slew buffer that the tree stage's
+# placement then removed, and sign-off found the port on logic.
 buffer_ports -inputs -outputs
+foreach port {rst_n ring_rst_n} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}
 
 global_placement -timing_driven -skip_io -incremental -density $place_density
 estimate_parasitics -placement
