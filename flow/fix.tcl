@@ -168,6 +168,9 @@ proc repair_slew {pin_name} {
         set buffer [insert_buffer -buffer_cell $::slew_buffer -load_pins [get_pins $pin_name] \
                         -location [list [microns $x] [microns $y]] -buffer_name slew_fix -net_name slew_fix]
     }
+    if {$buffer eq ""} {
+        error "no buffer could be put on $pin_name, whose net holds a kept cell"
+    }
     if {[catch {get_full_name $buffer} name]} {
         set name [$buffer getName]
     }
@@ -192,7 +195,8 @@ proc add_diode {net_name pin_name count} {
     if {$net eq "NULL" || $iterm eq "NULL"} {
         error "antenna list names $net_name at $pin_name, which the database lacks"
     }
-    # Beside the gate in its own row, on the side of its pin, so that the
+    # A kept net, as of the reset trees, takes its diodes too. Beside the
+    # gate in its own row, on the side of its pin, so that the
     # router joins the diode on the gate's own metal. One a row away was
     # joined over met2, and the check then gave the gate's met1 no credit
     # for it. A macro pin's diodes go to the pin, and legalization takes
@@ -206,7 +210,10 @@ proc add_diode {net_name pin_name count} {
     }
     for {set index 0} {$index < $count} {incr index} {
         set diode [odb::dbInst_create $::block $::diode_master fix_diode_[incr ::diode_count]]
+        set kept  [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$diode findITerm DIODE] connect $net
+        $net setDoNotTouch $kept
         if {[[$gate getMaster] isBlock]} {
             $diode setLocation $pin_x $pin_y
         } elseif {2 * $pin_x < [$box xMin] + [$box xMax]} {
