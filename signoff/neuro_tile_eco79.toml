@@ -46,24 +46,24 @@ reason = "The revision may only resize, buffer, add inverter pairs, clone gates 
 figure = "period_ns"
 max    = 12.658
 
-# Each kind of change is bounded at 4% of the base's 91,200 instances
+# Each kind of change is bounded at 4% of the base's 90,489 instances
 # (all but fill and decap) in build/pnr/7_fix.odb of the base build
-# that the ECO started from, 3,648 cells.
+# that the ECO started from (Record 9), 3,619 cells.
 [[goal]]
 figure = "cells_added"
-max    = 3648
+max    = 3619
 
 [[goal]]
 figure = "cells_removed"
-max    = 3648
+max    = 3619
 
 [[goal]]
 figure = "cells_resized"
-max    = 3648
+max    = 3619
 
 [[goal]]
 figure = "cells_moved"
-max    = 3648
+max    = 3619
 
 # ==================================================================
 # SRAM macros
