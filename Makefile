@@ -7,6 +7,9 @@ include tools/pnr.mk
 include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/neuro_tile.toml
+
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS  ?=
 CI_DIR         := build/ci
 
 .PHONY: all test function placed-equiv ci signoff signoff-eco signoff-all views-eco-commit
@@ -58,7 +61,7 @@ signoff: pnr-gds check-floorplan
 	$(MAKE) check-reset-timing RESET_TIMING_STAGE=7_fix
 	$(MAKE) ring-pair
 	$(MAKE) views check-views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # The 79 MHz revision, made from the routed base by the ECO stage
 ECO_SIGNOFF_CONFIG := signoff/neuro_tile_eco79.toml
@@ -69,7 +72,7 @@ ECO_VIEWS          := HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO_DIR)
 signoff-eco: pnr-eco pnr-eco-gds
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/eco.v
 	$(MAKE) views check-views $(ECO_VIEWS)
-	signoff run $(ECO_SIGNOFF_CONFIG)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 views-eco-commit: pnr-eco
 	$(MAKE) views-commit $(ECO_VIEWS)

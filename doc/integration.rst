@@ -246,43 +246,45 @@ the layout netlist carries the chains. A chip simulation on the RTL sees
 =================
 
 The views for the chip come from the routed database of each revision and
-are built by the Makefile. Each view is given below with its make target and
-its state.
+are rebuilt from the sources by the Makefile. ``make views`` builds those
+of the base into ``build/pnr/views``, and ``make signoff-eco`` builds those
+of the 79 MHz revision into ``build/eco/views``. Each view is given below.
+The text views are committed under ``views/base`` and ``views/eco79``, and
+sign-off holds them equal to the views that the build writes again.
 
-=========  ====================================================  ================  ======================
-View       Content                                               Make target       State
-=========  ====================================================  ================  ======================
-GDS        Routed layout merged with the cell and SRAM layouts   ``pnr-gds``       Built for the base
-                                                                                   (Record 8)
-LEF        Abstract with outline, pins, supply straps and        ``views``         Built for the base
-           obstructions                                                            (Record 8)
-Liberty    Timing model at the slow corner (ss, 1.60 V, 100 C)   ``views``         Built for the base
-           and the fast corner (ff, 1.95 V, -40 C)                                 (Record 8)
-Netlist    Routed Verilog with the scan chains, without taps     ``pnr-fix``       Built for the base
-                                                                                   (Record 8)
-SPEF       Parasitics extracted from the routed layout, slow     ``pnr-fix``       Built for the base
-           and fast                                                                (Record 8)
-SDC        Constraints by mode (``TILE_MODE`` func or shift),    source file       In place
-           with ``CLK_PERIOD`` at 13.157 or 12.658 ns
-Pin order  Edge, layer, order and position of every signal pin   source file       In place
-           (``flow/pin_order.txt``, section 2)
-=========  ====================================================  ================  ======================
+=========  ====================================================  ==========  ==========
+View       Content                                               File        Committed
+=========  ====================================================  ==========  ==========
+GDS        Routed layout merged with the cell and SRAM layouts   ``.gds``    no
+LEF        Abstract with outline, pins, supply straps and        ``.lef``    yes
+           obstructions
+Liberty    Timing model at ss (1.60 V, 100 C), tt (1.80 V,       ``.lib``    yes
+           25 C) and ff (1.95 V, -40 C)
+Netlist    Routed Verilog with the scan chains, without and      ``.v``      no
+           with supply pins
+SPEF       Parasitics at the maximum, nominal and minimum RC     ``.spef``   no
+SDC        Constraints of the functional and the shift mode,     ``.sdc``    yes
+           written out after reading
+Pin order  Edge, layer, order and position of every signal pin   ``.txt``    yes
+           (section 2)
+=========  ====================================================  ==========  ==========
 
-``make views`` writes the LEF and the two Liberty views into
-``build/pnr/views``. Each timing view is written in a session with only its
-own corner loaded, because with both corners loaded a fast view takes the
-slow clock-to-output delays and hides hold misses at the chip level. The
-timing views are written from the constraints without their
-``set_driving_cell`` line, which the model would otherwise count into
-every arc, and give the clock insertion delay as the clock tree path (about
-5.0 ns at the slow and 1.8 ns at the fast corner on the layout of Record
-8). The views are built, not committed, and were read back only by
-inspection. The placed netlist and DEF after scan stitching (``pnr-scan``)
-exist and are what Record 2 measured, but they have no clock tree and are
-not hand-off views. The SDC
-takes the mean clock arrival of section 6 from a Tcl procedure of the
-sign-off environment, which the chip flow must provide or replace with the
-latencies of the tile's Liberty views.
+Each timing view is written in a session with only its own corner loaded,
+because with several corners loaded a fast view takes the slow
+clock-to-output delays and hides hold misses at the chip level. The timing
+views are written from the constraints without their ``set_driving_cell``
+line, which the model would otherwise count into every arc. The ss view
+pairs with the maximum RC, tt with the nominal and ff with the minimum.
+
+``make check-views`` reads the views back as the chip would. A top that
+only instances the tile is timed from the Liberty and LEF with the mesh
+budgets of section 6, and its port slacks are compared group by group
+with the flat timing of the routed tile at ss and ff. They must agree
+within 20 ps. ``make check-views-fails`` writes a fast view on the slow
+RC, which the comparison must fail. The top takes the clock arrival at the
+budget register from the flat run, since the Liberty gives only the clock
+tree path of each arc. Ring and scan ports are not compared, and the
+Liberty views model the functional mode only.
 
 9. Revisions
 ============
