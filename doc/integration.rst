@@ -111,11 +111,25 @@ whole core width, from x = 11.04 um to x = 2899.84 um. There are 75 straps
 of ``VPWR``, centred at y = 38.08 + 27.2 n um (n = 0 to 74), and 76 of
 ``VGND``, centred at y = 24.48 + 27.2 n um (n = 0 to 75).
 
-The chip grid is expected to join the tile on these met5 straps. The feed
-points that the tile's IR-drop check assumes are listed in the ``[power]``
-table of the tile's sign-off configuration, and the chip grid must reach the
-tile at those points. The static drop limit is shared between the chip grid
-and the tile grid as given in the Specification, section 11.
+The chip grid is expected to join the tile on these met5 straps. The
+tile's IR-drop check feeds each rail at 12 points, given below, and the
+chip grid must reach the tile at those points or closer together.
+
+=====  ===================================  ===============================
+Rail   Strap                                x of the feed points (um)
+=====  ===================================  ===============================
+VPWR   y = 2050.88 (north) and 38.08        200, 700, 1200, 1700, 2200, 2700
+       (south)
+VGND   y = 2037.28 (north) and 24.48        200, 700, 1200, 1700, 2200, 2700
+       (south)
+=====  ===================================  ===============================
+
+With the workload's activity (129.2 mW) the tile's own static drop from
+those points is 0.91% on ``VPWR`` (16.4 mV) and 0.89% on ``VGND``, worst
+over ``synapse_ram0`` (Record 9). The limit of 3% is split between the
+chip grid (1%, up to the feed points) and the tile grid (2%) as given in
+the Specification, section 11, so the tile uses 0.91% of its share. The
+SRAM currents rest on the typical Liberty view and are estimates.
 
 4. Clocks
 =========
@@ -138,9 +152,19 @@ Each tree starts at a ``sky130_fd_sc_hd__clkbuf_16`` root buffer, which is
 placed two rows below the north edge of the core under its clock pin, and
 is built from the clkbuf_4, clkbuf_8 and clkbuf_16 cells with a skew bound
 of 0.15 ns. The clock gates are not cloned. Clock nets route on met3 to
-met5. The insertion delay of each tree is reported by the clock tree stage
-and will be carried by the Liberty views (section 8). No recorded run has
-built the trees yet.
+met5. The insertion delays of the frozen base are given below, from the
+clock tree stage's report of its estimates (Record 9). They are the same in
+the 79 MHz revision, whose ECO keeps the trees. The Liberty views give the
+clock tree path of each arc (section 8).
+
+============  ======  ====================  ===============  ======
+Clock         Corner  Mean insertion (ns)   Range (ns)       Spread
+============  ======  ====================  ===============  ======
+``clk``       ss      4.32                  4.25 to 4.39     0.14
+``clk``       ff      1.72                  1.63 to 1.79     0.16
+``ring_clk``  ss      1.45                  1.45 to 1.46     0.01
+``ring_clk``  ff      0.58                  0.58 to 0.59     0.01
+============  ======  ====================  ===============  ======
 
 The clock gates take ``scan_en`` as their test enable, so a high
 ``scan_en`` opens all of them.
@@ -206,11 +230,30 @@ router can drop it in the cycle of a presentation. Its path inside the tile
 has the same budget of 6.8 ns at 76 MHz (6.56 ns at 79 MHz) for the buffer
 tree and the enable logic.
 
-All outputs come from flops. The constraints drive the inputs from a
+All outputs come from flops, and the mesh outputs pass an AND gate with the
+synchronized core reset on the way (section 5). The constraints drive the inputs from a
 ``sky130_fd_sc_hd__buf_4``, load the mesh outputs with 20 fF and the ring and
 scan outputs with 10 fF, and hold all nets to a transition of 0.5 ns.
 ``rst_n``, ``ring_rst_n`` and ``scan_en`` belong to no clock. In functional
 mode their arrival is bounded to 12.658 ns, and they have no hold check.
+
+The worst port slacks of the flat tile inside these budgets are given
+below for each revision, from its routed layout and SPEF in the read-back
+of its views (section 8, Record 9). The two revisions share one layout, so
+only the setup slacks differ, by the budgets' share of the shorter period.
+
+===============  =======  ==============  ==============  ==============  ==============
+Ports            Check    76 MHz, ss      76 MHz, ff      79 MHz, ss      79 MHz, ff
+===============  =======  ==============  ==============  ==============  ==============
+west inputs      setup    +3.200 ns       +5.763 ns       +2.925 ns       +5.489 ns
+west inputs      hold     +0.586 ns       +0.115 ns       +0.586 ns       +0.115 ns
+east inputs      setup    +1.921 ns       +5.370 ns       +1.647 ns       +5.096 ns
+east inputs      hold     +0.773 ns       +0.194 ns       +0.773 ns       +0.194 ns
+west outputs     setup    +2.369 ns       +5.310 ns       +2.095 ns       +5.035 ns
+west outputs     hold     +1.546 ns       +0.479 ns       +1.546 ns       +0.479 ns
+east outputs     setup    +3.147 ns       +5.598 ns       +2.872 ns       +5.324 ns
+east outputs     hold     +1.143 ns       +0.356 ns       +1.143 ns       +0.356 ns
+===============  =======  ==============  ==============  ==============  ==============
 
 7. Scan
 =======

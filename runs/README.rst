@@ -116,3 +116,13 @@ yet committed names the commit that first held them.
      - 0
      - 43,448 cells
      - Record 8
+   * - 9
+     - ``fe83f40``
+     - sign-off
+     - +1.92
+     - 0
+     - +0.05
+     - 1 over adjusted capacity, free tracks
+     - 0
+     - 42,737 cells
+     - Record 9
