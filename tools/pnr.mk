@@ -486,8 +486,9 @@ $(ECO_DIR)/stamps/gds: $(ECO_GDS_INPUTS) FORCE
 $(ECO_GDS): $(ECO_DIR)/stamps/gds
 	$(call stream_gds,$(ECO_DEF),$(ECO_DIR))
 
-# One round at 11.0 ns with a limit of 0.01% of the base's instances
-# must stop on the limit, since repair resizes some 80 cells there.
+# One round at 10.5 ns with a limit of 0.01% of the base's instances
+# must stop on the limit, since repair changes 12 cells there on the base
+# of Record 9.
 # Like the reset timing checks, the rule names no stage database, and
 # a missing one fails in the script.
 ECO_FAILS_DIR := build/eco_limit
@@ -495,7 +496,7 @@ ECO_FAILS_LOG := $(ECO_FAILS_DIR)/logs/eco.log
 
 eco-limit-fails:
 	@mkdir -p $(ECO_FAILS_DIR)/logs
-	@if ECO_DIR=$(ECO_FAILS_DIR) ECO_PERIOD=11.0 ECO_CHANGE_LIMIT=0.01 ECO_ROUNDS=1 \
+	@if ECO_DIR=$(ECO_FAILS_DIR) ECO_PERIOD=10.5 ECO_CHANGE_LIMIT=0.01 ECO_ROUNDS=1 \
 	    laypnr -no_init -threads $(PNR_THREADS) -exit flow/eco.tcl > $(ECO_FAILS_LOG) 2>&1; \
 	then echo "eco-limit-fails: FAIL, the round passed a limit of 0.01%"; exit 1; fi
 	@grep -m 1 'eco: round 1 would change' $(ECO_FAILS_LOG) \
