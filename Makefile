@@ -63,13 +63,15 @@ signoff: pnr-gds check-floorplan
 	$(MAKE) views check-views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-# The 79 MHz revision, made from the routed base by the ECO stage
+# The 79 MHz revision, made from the routed base by the ECO stage, with
+# its change limit seen to stop a round on a bad input
 ECO_SIGNOFF_CONFIG := signoff/neuro_tile_eco79.toml
 ECO_VIEWS          := HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO_DIR)/eco_slow.spef \
                       HANDOFF_SPEF_FAST=$(ECO_DIR)/eco_fast.spef HANDOFF_PERIOD=12.658 \
                       HANDOFF_DIR=$(ECO_DIR)/views HANDOFF_COMMIT_DIR=views/eco79
 
 signoff-eco: pnr-eco pnr-eco-gds
+	$(MAKE) eco-limit-fails
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/eco.v
 	$(MAKE) views check-views $(ECO_VIEWS)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
