@@ -78,6 +78,7 @@ signoff-eco: pnr-eco pnr-eco-gds
 
 views-eco-commit: pnr-eco
 	$(MAKE) views-commit $(ECO_VIEWS)
+	cp $(ECO_DIR)/reports/round_*_changes.tsv $(ECO_DIR)/reports/eco_summary.rpt views/eco79/
 
 # Both revisions from the sources, each with its whole sign-off
 signoff-all: signoff signoff-eco

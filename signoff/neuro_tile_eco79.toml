@@ -222,3 +222,12 @@ built     = "$eco_dir/views/*.sdc"
 [[rebuilt]]
 committed = "views/eco79/*.txt"
 built     = "$eco_dir/views/*.txt"
+
+# The ECO's change list of each round and its figures
+[[rebuilt]]
+committed = "views/eco79/round_*_changes.tsv"
+built     = "$eco_dir/reports/round_*_changes.tsv"
+
+[[rebuilt]]
+committed = "views/eco79/eco_summary.rpt"
+built     = "$eco_dir/reports/eco_summary.rpt"
