@@ -939,3 +939,13 @@ with the same limits, a ``[frozen]`` table and the ECO targets (a period of
 12.658 ns, the 79 MHz port budgets of the Integration Notes, section 6, and
 the 4% bound). Each round records the instances it touched and its timing
 figures.
+
+The ECO stage (``make pnr-eco``) starts from the routed base and times it
+at 12.658 ns on the sign-off extraction in both modes. A round repairs
+only what fails, by sizing, buffering and moving standard cells with the
+flops, macros, pins and clock network kept, and stops when the changes
+since the base would pass 4% of the base's instances (90,489, all but fill
+and decap, so 3,619), add a flop or touch the clock network. On the frozen
+base nothing fails at 12.658 ns (setup +1.650 ns at ss, hold +0.074 ns at
+ff), so the first round changes nothing and the revision's layout is the
+base's (Record 10).
