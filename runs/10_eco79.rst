@@ -100,7 +100,21 @@ The workload's power at 12.658 ns is 131.4 mW and the static drop 0.93%
 (16.7 mV) on ``VPWR``. ``runs/signoff.csv`` holds the figures of both
 names.
 
-@SECOND@
+The ECO stage then headed its change list and summary with their make
+target, and both joined the revision's committed views. ``make
+signoff-eco`` on the same checkout, brought to commit ``177047a``, made
+the revision again (the base's stages did not run, their inputs being
+unchanged), passed ``make eco-limit-fails``, the scan shift and the
+read-back of the views, and ended its whole sign-off run in::
+
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    OPEN  frozen       0 of 1 items passed, 22 s
+    PASS  drc          3 of 3 items passed, 2701 s
+    OPEN  goals        5 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN neuro_tile_eco79 (not signed off): 30 passed; open: frozen, goals; not applicable: levels, faults
+
+with the same figures.
 
 4. Not run or open
 ==================
