@@ -36,7 +36,9 @@ vars = { TILE_MODE = "shift", CLK_PERIOD = "12.658" }
 # Changes against the base
 # ==================================================================
 
-# The start is the DEF of the routed base, which the ECO stage keeps
+# The start is the DEF of the routed base, which the ECO stage keeps.
+# The check's database reader is older than the flow's and cannot read
+# the routed base's .odb (schema revision 0.139 against its 0.129).
 [frozen]
 start  = "$eco_dir/base.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
