@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# check_views_flat.tcl  Mesh port slacks of the routed tile, flat
+# check_views_flat.tcl  Port slacks of the routed tile, flat
 # ------------------------------------------------------------------
 
 set corner $::env(CHECK_CORNER)
@@ -33,26 +33,27 @@ read_sdc constraints/neuro_tile.sdc
 # Budget reference
 # ==================================================================
 
-# The register whose clock pin the mesh budgets count from, as the
-# constraints chose it
-set chosen [array names ::clock_arrival::chosen clk,*]
-if {[llength $chosen] != 1} {
-    error "expected one reference register for clk, found [llength $chosen]"
-}
-set reference $::clock_arrival::chosen([lindex $chosen 0])
+# The register whose clock pin each clock's port budgets count from,
+# as the constraints chose it
+source tests/handoff/port_groups.tcl
 
 set result [open $::env(CHECK_RESULT) w]
-puts $result [format "reference %s early %.6f late %.6f" [get_full_name $reference] \
-    [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
+foreach clock $reference_clocks {
+    set chosen [array names ::clock_arrival::chosen $clock,*]
+    if {[llength $chosen] != 1} {
+        error "expected one reference register for $clock, found [llength $chosen]"
+    }
+    set reference $::clock_arrival::chosen([lindex $chosen 0])
+    puts $result [format "reference %s %s early %.6f late %.6f" $clock [get_full_name $reference] \
+        [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise]]
+}
 
 # ==================================================================
 # Port groups
 # ==================================================================
 
-source tests/handoff/port_groups.tcl
-
 foreach {group spec} $port_groups {
-    lassign $spec direction ports
+    lassign $spec clock direction ports
     foreach {check delay} {setup max hold min} {
         puts $result [format "slack %s %s %.6f" $group $check [group_slack $direction $ports $delay]]
     }

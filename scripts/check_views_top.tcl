@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# check_views_top.tcl  Mesh port slacks of a top from the tile's views
+# check_views_top.tcl  Port slacks of a top from the tile's views
 # ------------------------------------------------------------------
 
 set corner    $::env(CHECK_CORNER)
@@ -15,9 +15,9 @@ set flat    [dict create]
 set channel [open $::env(CHECK_RESULT)]
 set number  {[-+]?[0-9]+\.[0-9]+}
 while {[gets $channel line] >= 0} {
-    if {[regexp "^reference (\\S+) early ($number) late ($number)$" $line -> pin early late]} {
-        set ::REFERENCE_EARLY $early
-        set ::REFERENCE_LATE  $late
+    if {[regexp "^reference (\\w+) (\\S+) early ($number) late ($number)$" $line -> clock pin early late]} {
+        set ::REFERENCE_EARLY($clock) $early
+        set ::REFERENCE_LATE($clock)  $late
     } elseif {[regexp "^slack (\\w+) (setup|hold) ($number)$" $line -> group check slack]} {
         dict set flat $group $check $slack
     } else {
@@ -25,8 +25,11 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
-if {![info exists ::REFERENCE_LATE]} {
-    error "$::env(CHECK_RESULT) names no budget reference"
+source tests/handoff/port_groups.tcl
+foreach clock $reference_clocks {
+    if {![info exists ::REFERENCE_LATE($clock)]} {
+        error "$::env(CHECK_RESULT) names no budget reference for $clock"
+    }
 }
 
 # ==================================================================
@@ -40,7 +43,6 @@ read_liberty $::env(CHECK_LIBERTY)
 read_verilog tests/handoff/top.v
 link_design neuro_tile_top
 
-source tests/handoff/port_groups.tcl
 set ::CLK_PERIOD $::env(CHECK_PERIOD)
 read_sdc tests/handoff/top.sdc
 
@@ -51,7 +53,7 @@ read_sdc tests/handoff/top.sdc
 set passed 0
 set failed 0
 foreach {group spec} $port_groups {
-    lassign $spec direction ports
+    lassign $spec clock direction ports
     foreach {check delay} {setup max hold min} {
         if {![dict exists $flat $group $check]} {
             puts "FAIL  $group $check: no flat slack"

@@ -1,16 +1,25 @@
 # ------------------------------------------------------------------
-# port_groups.tcl  Mesh port groups of the views read-back
+# port_groups.tcl  Port groups of the views read-back
 # ------------------------------------------------------------------
 
-# Budget of every mesh port, as a share of the clk period
+# Budget of every mesh port, as a share of the clk period, and of the
+# ring ports in ns on ring_clk
 set mesh_budget_share 0.45
+set ring_budget       20.0
 
+# Group, the clock whose budget register the group counts from, the
+# direction and the ports
 set port_groups {
-    west_inputs  {from {west_data* west_valid}}
-    east_inputs  {from {east_ready}}
-    west_outputs {to   {west_ready}}
-    east_outputs {to   {east_data* east_valid}}
+    west_inputs  {clk      from {west_data* west_valid}}
+    east_inputs  {clk      from {east_ready}}
+    west_outputs {clk      to   {west_ready}}
+    east_outputs {clk      to   {east_data* east_valid}}
+    ring_inputs  {ring_clk from {ring_in_*}}
+    ring_outputs {ring_clk to   {ring_out_*}}
 }
+
+# Clocks whose budget register both sides must name
+set reference_clocks {clk ring_clk}
 
 # Worst slack of the paths from or to a group, over all path groups
 proc group_slack {direction ports delay} {
