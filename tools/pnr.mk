@@ -503,6 +503,30 @@ eco-limit-fails:
 	    || { tail -n 5 $(ECO_FAILS_LOG); echo "eco-limit-fails: FAIL, the run did not stop on the limit, log $(ECO_FAILS_LOG)"; exit 1; }
 	@echo "eco-limit-fails: PASS, the round stopped on the change limit"
 
+# A trial of the stage's repair path on the frozen base, at a period
+# where timing fails: the round's repair, legalization, incremental
+# routing and antenna check, with the full change limit. It is not the
+# revision; its database, change list and summary stay in their folder.
+# Like eco-limit-fails, the rule names no stage database, and a missing
+# one fails in the script.
+ECO_TRIAL_DIR    := build/eco_trial
+ECO_TRIAL_PERIOD := 10.5
+ECO_TRIAL_LOG    := $(ECO_TRIAL_DIR)/logs/eco.log
+
+.PHONY: eco-trial
+
+eco-trial:
+	@mkdir -p $(ECO_TRIAL_DIR)/logs
+	ECO_DIR=$(ECO_TRIAL_DIR) ECO_PERIOD=$(ECO_TRIAL_PERIOD) \
+	    laypnr -no_init -threads $(PNR_THREADS) -exit flow/eco.tcl > $(ECO_TRIAL_LOG) 2>&1 \
+	    || { tail -n 20 $(ECO_TRIAL_LOG); exit 1; }
+	ANTENNA_DEF=$(ECO_TRIAL_DIR)/neuro_tile_eco79.def ANTENNA_LIST=$(ECO_TRIAL_DIR)/reports/eco_antenna_near.tsv ANTENNA_STRICT=1 \
+	    openroad -no_init -exit flow/antenna.tcl > $(ECO_TRIAL_DIR)/logs/eco_antenna.log 2>&1 \
+	    || { tail -n 20 $(ECO_TRIAL_DIR)/logs/eco_antenna.log; exit 1; }
+	@grep "^antenna:" $(ECO_TRIAL_DIR)/logs/eco_antenna.log
+	@grep -E "^(round [0-9]+:|eco:)" $(ECO_TRIAL_LOG)
+	@cat $(ECO_TRIAL_DIR)/reports/eco_summary.rpt
+
 # ==================================================================
 # Picture
 # ==================================================================
