@@ -239,8 +239,10 @@ mode their arrival is bounded to 12.658 ns, and they have no hold check.
 
 The worst port slacks of the flat tile inside these budgets are given
 below for each revision, from its routed layout and SPEF in the read-back
-of its views (section 8, Record 9). The two revisions share one layout, so
-only the setup slacks differ, by the budgets' share of the shorter period.
+of its views (section 8; mesh ports Record 9, ring ports Record 11). The
+two revisions share one layout, so only the mesh setup slacks differ, by
+the budgets' share of the shorter period; the ring ports keep their 20 ns
+budgets on the 50 ns ``ring_clk`` in both.
 
 ===============  =======  ==============  ==============  ==============  ==============
 Ports            Check    76 MHz, ss      76 MHz, ff      79 MHz, ss      79 MHz, ff
@@ -253,6 +255,10 @@ west outputs     setup    +2.369 ns       +5.310 ns       +2.095 ns       +5.035
 west outputs     hold     +1.546 ns       +0.479 ns       +1.546 ns       +0.479 ns
 east outputs     setup    +3.147 ns       +5.598 ns       +2.872 ns       +5.324 ns
 east outputs     hold     +1.143 ns       +0.356 ns       +1.143 ns       +0.356 ns
+ring inputs      setup    +22.393 ns      +27.195 ns      +22.393 ns      +27.195 ns
+ring inputs      hold     +1.206 ns       +0.355 ns       +1.206 ns       +0.355 ns
+ring outputs     setup    +27.643 ns      +28.978 ns      +27.643 ns      +28.978 ns
+ring outputs     hold     +1.196 ns       +0.360 ns       +1.196 ns       +0.360 ns
 ===============  =======  ==============  ==============  ==============  ==============
 
 7. Scan
@@ -321,13 +327,14 @@ pairs with the maximum RC, tt with the nominal and ff with the minimum.
 
 ``make check-views`` reads the views back as the chip would. A top that
 only instances the tile is timed from the Liberty and LEF with the mesh
-budgets of section 6, and its port slacks are compared group by group
-with the flat timing of the routed tile at ss and ff. They must agree
-within 20 ps. ``make check-views-fails`` writes a fast view on the slow
-RC, which the comparison must fail. The top takes the clock arrival at the
+and ring budgets of section 6, and its port slacks are compared group by
+group (mesh and ring inputs and outputs, setup and hold) with the flat
+timing of the routed tile at ss and ff. They must agree within 20 ps.
+``make check-views-fails`` writes a fast view on the slow RC, which the
+comparison must fail. The top takes the clock arrival at each clock's
 budget register from the flat run, since the Liberty gives only the clock
-tree path of each arc. Ring and scan ports are not compared, and the
-Liberty views model the functional mode only.
+tree path of each arc. Scan ports are not compared, and the Liberty views
+model the functional mode only.
 
 9. Revisions
 ============
