@@ -126,3 +126,33 @@ yet committed names the commit that first held them.
      - 0
      - 42,737 cells
      - Record 9
+   * - 10
+     - ``fe83f40``
+     - sign-off, 79 MHz revision
+     - +1.65 at 12.658 ns
+     - 0
+     - +0.05
+     - the base's layout
+     - 0
+     - 42,737 cells, 0 changed
+     - Record 10
+   * - 11A
+     - ``bdf01f4``
+     - ECO trial at 10.5 ns
+     - +0.019 at 10.5 ns (flow's extraction)
+     - n/a
+     - +0.074 (flow's extraction)
+     - 1 edge over adjusted capacity, beside the base's
+     - 0 (router)
+     - 12 resized, 2 moved
+     - Record 11
+   * - 11B
+     - ``6e718c5``
+     - release runs, both revisions
+     - +1.92; +1.65 at 12.658 ns
+     - 0
+     - +0.05
+     - as 9 and 10
+     - 0
+     - 42,737 cells
+     - Record 11
