@@ -19,7 +19,7 @@ PNR_THREADS    := 4
 PNR_IMAGE      ?= $(PNR_DIR)/images/4_scan.png
 PNR_GDS        ?= build/neuro_tile.gds
 
-PNR_VIEWS      := $(foreach macro,$(SRAM_MACROS),$(PNR_SRAM_VIEWS)/$(macro).lef $(PNR_SRAM_VIEWS)/$(macro).lib)
+PNR_VIEWS      := $(foreach macro,$(SRAM_MACROS),$(foreach suffix,.lef .lib _slow.lib _fast.lib,$(PNR_SRAM_VIEWS)/$(macro)$(suffix)))
 PNR_COMMON     := flow/config.tcl flow/setup.tcl $(PNR_SDC) $(PNR_VIEWS)
 
 export PNR_DIR PNR_NETLIST PNR_SDC PNR_SRAM_VIEWS
@@ -86,6 +86,10 @@ $(PNR_DIR)/stamps/6_route: $(PNR_ROUTE_INPUTS) FORCE
 
 $(PNR_DIR)/stamps/7_fix: $(PNR_FIX_INPUTS) FORCE
 	$(call write_stamp,$(PNR_FIX_INPUTS),$(PNR_SETTINGS) $(shell openroad -version))
+
+# The stages of the frozen base time the SRAMs on their typical view
+BASE_STAGES := $(foreach stage,1_floorplan 2_pdn 3_place 4_scan 5_cts 6_route 7_fix,$(PNR_DIR)/$(stage).odb)
+$(BASE_STAGES): export PNR_SRAM_TIMING = typical
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/1_floorplan
 	$(call pnr_stage,floorplan,1_floorplan)
@@ -397,6 +401,9 @@ HANDOFF_CHECK_TAG     ?=
 # and a fast view on the slow SPEF was 76 to 182 ps off.
 HANDOFF_TOLERANCE     ?= 0.020
 
+# SRAM Liberty of a corner: slow at ss, fast at ff, typical at tt
+sram_liberty_at = $(foreach macro,$(SRAM_MACROS),$(PNR_SRAM_VIEWS)/$(macro)$(if $(filter ss%,$(1)),_slow,$(if $(filter ff%,$(1)),_fast)).lib)
+
 check-views: $(foreach corner,$(HANDOFF_CHECK_CORNERS),check-views-$(corner))
 
 # Flat timing first, then the top, which compares each port group with
@@ -404,7 +411,7 @@ check-views: $(foreach corner,$(HANDOFF_CHECK_CORNERS),check-views-$(corner))
 check-views-%: FORCE
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@CHECK_CORNER=$* CHECK_VIEWS=$(HANDOFF_DIR) CHECK_PERIOD=$(HANDOFF_PERIOD) \
-	    CHECK_CELL_LIBERTY=$(CELL_KIT)/lib/sky130_fd_sc_hd__$*.lib CHECK_SRAM_LIBERTY="$(SRAM_LIBERTY)" \
+	    CHECK_CELL_LIBERTY=$(CELL_KIT)/lib/sky130_fd_sc_hd__$*.lib CHECK_SRAM_LIBERTY="$(call sram_liberty_at,$*)" \
 	    CHECK_RESULT=$(HANDOFF_CHECK_DIR)/flat_$*.txt \
 	    timeout 900 sta -no_init -no_splash -threads $(PNR_THREADS) -exit scripts/check_views_flat.tcl \
 	    > $(HANDOFF_CHECK_DIR)/flat_$*.log 2>&1 \
@@ -526,6 +533,49 @@ eco-trial:
 	@grep "^antenna:" $(ECO_TRIAL_DIR)/logs/eco_antenna.log
 	@grep -E "^(round [0-9]+:|eco:)" $(ECO_TRIAL_LOG)
 	@cat $(ECO_TRIAL_DIR)/reports/eco_summary.rpt
+
+# ==================================================================
+# Worst paths by class
+# ==================================================================
+
+# Worst setup and hold path of each class (from the SRAM outputs, into
+# the SRAM inputs, register to register, clock gate enables, inputs
+# and outputs) in each mode at both corners, from a routed database and
+# its sign-off SPEF, with the flow's SRAM views unless others are
+# given. The revision takes the same rule with its own database, SPEF
+# and period. Like the reset timing check, the rule names no stage
+# database, and a missing input fails in the script.
+SRAM_PATHS_DB        ?= $(PNR_DIR)/7_fix.odb
+SRAM_PATHS_SPEF_SLOW ?= $(PNR_DIR)/7_fix_slow.spef
+SRAM_PATHS_SPEF_FAST ?= $(PNR_DIR)/7_fix_fast.spef
+SRAM_PATHS_PERIOD    ?= 13.157
+SRAM_PATHS_MODES     ?= func shift
+SRAM_PATHS_SLOW_LIBS ?=
+SRAM_PATHS_FAST_LIBS ?=
+SRAM_PATHS_OUT       ?= $(PNR_DIR)/reports/sram_paths_$(SRAM_PATHS_PERIOD).txt
+SRAM_PATHS_LOG        = $(basename $(SRAM_PATHS_OUT)).log
+
+# The same classes with the typical SRAM view at both corners, as the
+# flow timed the macros before the corner views
+SRAM_TYPICAL_LIBS    := $(foreach macro,$(SRAM_MACROS),$(PNR_SRAM_VIEWS)/$(macro).lib)
+
+.PHONY: sram-paths sram-paths-typical
+
+sram-paths: $(PNR_VIEWS)
+	@mkdir -p $(dir $(SRAM_PATHS_OUT))
+	REPORT_ODB=$(SRAM_PATHS_DB) REPORT_SPEF_SLOW=$(SRAM_PATHS_SPEF_SLOW) REPORT_SPEF_FAST=$(SRAM_PATHS_SPEF_FAST) \
+	    REPORT_PERIOD=$(SRAM_PATHS_PERIOD) REPORT_MODES="$(SRAM_PATHS_MODES)" \
+	    REPORT_SRAM_SLOW_LIBS="$(SRAM_PATHS_SLOW_LIBS)" REPORT_SRAM_FAST_LIBS="$(SRAM_PATHS_FAST_LIBS)" \
+	    REPORT_OUT=$(SRAM_PATHS_OUT) \
+	    laypnr -no_init -threads $(PNR_THREADS) -exit scripts/report_sram_paths.tcl > $(SRAM_PATHS_LOG) 2>&1 \
+	    || { tail -n 20 $(SRAM_PATHS_LOG); exit 1; }
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(SRAM_PATHS_LOG) \
+	    || { echo "sram-paths: a constraint matches nothing"; exit 1; }
+	@cat $(SRAM_PATHS_OUT)
+
+sram-paths-typical: $(PNR_VIEWS)
+	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_SLOW_LIBS="$(SRAM_TYPICAL_LIBS)" SRAM_PATHS_FAST_LIBS="$(SRAM_TYPICAL_LIBS)" \
+	    SRAM_PATHS_OUT=$(basename $(SRAM_PATHS_OUT))_typical.txt
 
 # ==================================================================
 # Picture

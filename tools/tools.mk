@@ -43,9 +43,14 @@ EQUIV_NAME     ?= $(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
 EQUIV_WORK     := $(EQUIV_DIR)/$(EQUIV_NAME)
 EQUIV_BUDGET   ?= 3600
 
-SRAM_LIBERTY   := $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lib)
-SRAM_LEF       := $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
-ALL_LIBERTY    := $(SLOW_LIBERTY) $(SRAM_LIBERTY)
+# SRAM Liberty by role: the kit's typical view, and slow and fast views
+# estimated from it. Synthesis reads the slow ones.
+SRAM_CORNER_DIR := $(VIEWS_DIR)/corners
+SRAM_LIBERTY    := $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_slow.lib)
+SRAM_RUNTIME_LIBERTY := $(foreach macro,$(SRAM_MACROS),$(foreach suffix,_slow _fast,$(VIEWS_DIR)/$(macro)$(suffix).lib) $(VIEWS_DIR)/$(macro).lib)
+SRAM_SIGNOFF_VIEWS := $(foreach macro,$(SRAM_MACROS),$(foreach role,slow fast,$(SRAM_CORNER_DIR)/$(macro)_$(role).lib))
+SRAM_LEF        := $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
+ALL_LIBERTY     := $(SLOW_LIBERTY) $(SRAM_LIBERTY)
 
 .PHONY: synth synth-units reference equiv FORCE
 FORCE:
@@ -67,13 +72,39 @@ endef
 # SRAM run-time views
 # ==================================================================
 
-# Liberty without the 0.04 ns limit on address and mask pins, which no
-# cell meets. The SDC sets the limit that repair must meet instead.
-$(VIEWS_DIR)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+# Slow and fast views estimated from the typical view by the standard
+# cells' own scaling between corners, since the kit has no others.
+# Sign-off reads these as they are.
+CORNER_CELL_LIBERTY := $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(CELL_KIT)/lib/sky130_fd_sc_hd__$(corner).lib)
+
+$(SRAM_CORNER_DIR)/%_slow.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib scripts/sram_corner_views.py $(CORNER_CELL_LIBERTY)
+	@mkdir -p $(@D)
+	python3 scripts/sram_corner_views.py --typical $< --cells $(CELL_KIT)/lib --corner slow --out $@ --report $(@:.lib=.txt)
+
+$(SRAM_CORNER_DIR)/%_fast.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib scripts/sram_corner_views.py $(CORNER_CELL_LIBERTY)
+	@mkdir -p $(@D)
+	python3 scripts/sram_corner_views.py --typical $< --cells $(CELL_KIT)/lib --corner fast --out $@ --report $(@:.lib=.txt)
+
+# Run-time Liberty without the 0.04 ns limit on address and mask pins,
+# which no cell meets. The SDC sets the limit that repair must meet
+# instead.
+define runtime_liberty
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@.next
 	@test $$(grep -c 'max_transition' $@.next) -eq 1 || { echo "$@: unexpected pin limits"; exit 1; }
 	mv -f $@.next $@
+endef
+
+.SECONDARY: $(SRAM_SIGNOFF_VIEWS)
+
+$(VIEWS_DIR)/%_slow.lib: $(SRAM_CORNER_DIR)/%_slow.lib
+	$(runtime_liberty)
+
+$(VIEWS_DIR)/%_fast.lib: $(SRAM_CORNER_DIR)/%_fast.lib
+	$(runtime_liberty)
+
+$(VIEWS_DIR)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
+	$(runtime_liberty)
 
 # LEF with a gate area on each input, so that layout repairs antennas
 # on the nets into the macro, which its own LEF leaves unchecked.
