@@ -55,7 +55,7 @@ test: ci
 # The base: every stage to GDS, the project's own checks on the routed
 # layout, the hand-off views and their read-back, then the whole
 # sign-off run
-signoff: pnr-gds check-floorplan
+signoff: pnr-gds check-floorplan $(SRAM_SIGNOFF_VIEWS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/7_fix.v
 	$(MAKE) reset-x
 	$(MAKE) check-reset-timing RESET_TIMING_STAGE=7_fix
@@ -70,7 +70,7 @@ ECO_VIEWS          := HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO_DIR)
                       HANDOFF_SPEF_FAST=$(ECO_DIR)/eco_fast.spef HANDOFF_PERIOD=12.658 \
                       HANDOFF_DIR=$(ECO_DIR)/views HANDOFF_COMMIT_DIR=views/eco79
 
-signoff-eco: pnr-eco pnr-eco-gds
+signoff-eco: pnr-eco pnr-eco-gds $(SRAM_SIGNOFF_VIEWS)
 	$(MAKE) eco-limit-fails
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/eco.v
 	$(MAKE) views check-views $(ECO_VIEWS)

@@ -44,8 +44,9 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The SRAM Liberty has a typical view only, so the macros get twice
-# the derate of the standard cells at every corner.
+# The SRAM's slow and fast Liberty views are estimates scaled from its
+# typical view, so the macros keep twice the derate of the standard
+# cells as the margin of the estimate.
 set sram_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells

@@ -33,12 +33,34 @@ set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x
 
 # The SRAM views are the run-time copies that synthesis also reads:
 # Liberty without the 0.04 ns pin limit, LEF with input gate areas.
+# The slow and fast Liberty views are estimated from the typical one.
 set liberty_files [dict create \
     slow [list $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib] \
     fast [list $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib]]
+
+# The stages that built the frozen base, floorplan to fix, time the
+# macros on the typical view at both corners as they did at its freeze,
+# and their make rules set PNR_SRAM_TIMING to typical. On the corner
+# views the scan stage's repair places one more cell, and the layout
+# would no longer be the frozen base.
+set sram_timing corner
+if {[info exists ::env(PNR_SRAM_TIMING)]} {
+    set sram_timing $::env(PNR_SRAM_TIMING)
+}
 foreach sram $sram_masters {
-    dict lappend liberty_files slow $sram_views/$sram.lib
-    dict lappend liberty_files fast $sram_views/$sram.lib
+    switch $sram_timing {
+        corner {
+            dict lappend liberty_files slow $sram_views/${sram}_slow.lib
+            dict lappend liberty_files fast $sram_views/${sram}_fast.lib
+        }
+        typical {
+            dict lappend liberty_files slow $sram_views/$sram.lib
+            dict lappend liberty_files fast $sram_views/$sram.lib
+        }
+        default {
+            error "PNR_SRAM_TIMING is '$sram_timing', not corner or typical"
+        }
+    }
 }
 
 set tie_cell       sky130_fd_sc_hd__conb_1

@@ -43,10 +43,10 @@ foreach mode $modes {
     }
 }
 
-# SRAM views of each corner, the flow's own copies unless given
+# SRAM views of each corner, the flow's own unless given
 set sram_libraries [dict create]
 foreach corner {slow fast} name {REPORT_SRAM_SLOW_LIBS REPORT_SRAM_FAST_LIBS} {
-    set files [lmap master $sram_masters {string cat $sram_views/$master.lib}]
+    set files [lsearch -all -inline -glob [dict get $liberty_files $corner] $sram_views/*]
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         set files $::env($name)
     }

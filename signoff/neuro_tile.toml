@@ -34,14 +34,18 @@ vars = { TILE_MODE = "shift" }
 # ==================================================================
 
 # Run-time LEF copies with a gate area on every input, so that the
-# router repairs antennas on the nets into the macros
+# router repairs antennas on the nets into the macros. The kit has a
+# typical Liberty view only, and the slow and fast views are estimated
+# from it by the standard cells' scaling between corners.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef  = "build/synth/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib  = { slow = "build/synth/views/corners/sky130_sram_1kbyte_1rw1r_32x256_8_slow.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib", fast = "build/synth/views/corners/sky130_sram_1kbyte_1rw1r_32x256_8_fast.lib" }
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/synth/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib  = { slow = "build/synth/views/corners/sky130_sram_2kbyte_1rw1r_32x512_8_slow.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/synth/views/corners/sky130_sram_2kbyte_1rw1r_32x512_8_fast.lib" }
 
 [[timing.macro_pin]]
 name   = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
