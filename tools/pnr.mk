@@ -200,7 +200,7 @@ check-utilization-fails: $(PNR_FLOORPLAN_INPUTS)
 	@echo "check-utilization-fails: PASS, the floorplan stopped on the core $(UTILIZATION_FAILS_CORE)"
 
 # Constraints and taps of the placed design, before routing
-pnr-early: $(PNR_DIR)/4_scan.odb
+pnr-early: $(PNR_DIR)/4_scan.odb $(SRAM_SIGNOFF_VIEWS)
 	signoff run signoff/neuro_tile.toml --early $(PNR_DIR)/4_scan.def --out $(PNR_DIR)/early
 
 # ==================================================================
