@@ -124,12 +124,14 @@ VGND   y = 2037.28 (north) and 24.48        200, 700, 1200, 1700, 2200, 2700
        (south)
 =====  ===================================  ===============================
 
-With the workload's activity (129.2 mW) the tile's own static drop from
-those points is 0.91% on ``VPWR`` (16.4 mV) and 0.89% on ``VGND``, worst
-over ``synapse_ram0`` (Record 9). The limit of 3% is split between the
-chip grid (1%, up to the feed points) and the tile grid (2%) as given in
-the Specification, section 11, so the tile uses 0.91% of its share. The
-SRAM currents rest on the typical Liberty view and are estimates.
+With the workload's activity (129.2 mW at 76 MHz) the base's own static
+drop from those points is 0.91% on ``VPWR`` (16.4 mV) and 0.89% on
+``VGND``, worst over ``synapse_ram0`` (sign-off of Record 9, read again in
+the release runs of Record 12). The 79 MHz revision draws 131.4 mW and
+drops 0.93% (16.7 mV) on ``VPWR`` (sign-off of Record 10). The limit of 3%
+is split between the chip grid (1%, up to the feed points) and the tile
+grid (2%) as given in the Specification, section 11. The SRAM currents rest
+on the typical Liberty view and are estimates.
 
 4. Clocks
 =========
@@ -265,13 +267,14 @@ ring outputs     hold     +1.196 ns       +0.360 ns       +1.196 ns       +0.360
 =======
 
 The tile has eight scan chains of mux-D scan flops, stitched in the layout.
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of Record 2
-are given below.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of the frozen
+base are given below, from the scan stage's report of the release run of
+Record 12. The 79 MHz revision keeps every flop and the chain order.
 
 =======  ============  =================================
-Chain    Clock         Flops (Record 2, depth 16)
+Chain    Clock         Flops
 =======  ============  =================================
-0 to 6   ``clk``       943 or 944 each, 6,604 in all
+0 to 6   ``clk``       1,103 or 1,104 each, 7,722 in all
 7        ``ring_clk``  105
 =======  ============  =================================
 

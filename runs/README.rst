@@ -156,3 +156,13 @@ yet committed names the commit that first held them.
      - 0
      - 42,737 cells
      - Record 11
+   * - 12
+     - ``8af2871``
+     - release runs of release 1.0, both revisions
+     - +1.92; +1.65 at 12.658 ns
+     - 0
+     - +0.05
+     - as 9 and 10
+     - 0
+     - 42,737 cells
+     - Record 12
