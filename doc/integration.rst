@@ -321,6 +321,16 @@ Pin order  Edge, layer, order and position of every signal pin   ``.txt``    yes
            (section 2)
 =========  ====================================================  ==========  ==========
 
+The SRAM macros are timed in the ss and ff views on estimated Liberty views,
+since the kit gives them a typical view only. The estimates scale the
+typical tables by the ratios of the kit's standard cells between corners,
+2.283 for delays at ss and 0.558 at ff, with a 10% derate on the macros on
+top (Specification, section 9.4). The ss view of each revision therefore
+gives ``clk`` a minimum pulse width of 2.86 ns, set by the SRAMs' slow view,
+and the paths from the SRAM outputs are timed with an access time of up to
+1.21 ns. These views should be written again from characterized SRAM views
+when such views exist.
+
 Each timing view is written in a session with only its own corner loaded,
 because with several corners loaded a fast view takes the slow
 clock-to-output delays and hides hold misses at the chip level. The timing

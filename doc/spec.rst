@@ -54,8 +54,10 @@ The 79 MHz revision is made from its routed database by a timing ECO alone
 at that rate.
 
 Measured figures come from the run records and name the record that measured
-them (Record N). The SRAM macros have a typical timing view only, so the
-figures that rest on SRAM timing are estimates and are marked as such.
+them (Record N). The kit gives the SRAM macros a typical timing view only,
+and their slow and fast views are estimates derived from the standard cells'
+scaling between corners (section 9.4), so the figures that rest on SRAM
+timing are estimates and are marked as such.
 
 2. Clocks, resets and modes
 ===========================
@@ -834,17 +836,17 @@ ring   5        4       21     2.08 ns       47.9 / 48.9  0.97 / 0.38
 
 The RTL is pipelined for the 79 MHz period, so that the base closes with
 margin and the ECO needs only sizing and buffering. The half-cycle SRAM read
-is budgeted as follows. The access time is the typical view's worst value
-(0.529 ns) with a 10% derate, so these figures are estimates.
+is budgeted as follows. The access time is the slow view's worst value
+(1.208 ns, section 9.4) with a 10% derate, so these figures are estimates.
 
 =============================================  ========  ========
 Item (ns)                                      76 MHz    79 MHz
 =============================================  ========  ========
 Half period, from the falling edge             6.58      6.33
-SRAM access time, derated                      0.58      0.58
+SRAM access time at ss, derated                1.33      1.33
 Setup uncertainty                              0.40      0.40
 Capture flop setup, slow corner                0.40      0.40
-Left for the ``dout`` wire                     5.20      4.95
+Left for the ``dout`` wire                     4.45      4.20
 =============================================  ========  ========
 
 The port budgets are given in the Integration Notes, section 6.
@@ -868,6 +870,33 @@ Record 3 then rebuilt the scatter queues and the adders of the update
 pipelines. Its synthesis timing report, which is pessimistic against
 placement, gives the worst scatter path +1.76 ns at 12.658 ns and the worst
 sweep path 8.81 ns.
+
+9.4 SRAM timing views
+---------------------
+
+The kit holds one Liberty view of each SRAM macro, at 1.80 V and 25 C. The
+slow (1.60 V, 100 C) and fast (1.95 V, -40 C) views of the tile are derived
+from it by scaling, so they are estimates and not characterized data. The
+scale factors are measured on the kit's standard cells, as the ratio of a
+cell's delay or output transition at the corner to its value at tt.
+``dfxtp_1`` (clock to Q), ``buf_4``, ``nand2_1`` and ``inv_2`` are read at
+input transitions of 0.01 and 0.04 ns and loads of 1.7, 6.9 and 27.6 fF,
+the range of the SRAM's own tables. The slow view takes the largest ratio
+and the fast view the smallest, as given below.
+
+======  ==============  ================  ==============  ================
+View    Delay factor    Delay spread      Slew factor     Slew spread
+======  ==============  ================  ==============  ================
+Slow    2.283           1.375 to 2.283    2.376           1.351 to 2.376
+Fast    0.558           0.558 to 0.800    0.589           0.589 to 0.920
+======  ==============  ================  ==============  ================
+
+Setup checks, minimum pulse widths and minimum periods take the slow delay
+factor in the slow view and keep their typical values in the fast view. No
+hold check is made smaller than the typical one. The power tables stay at
+typical. The macros keep a derate of 10% at every corner, twice that of the
+standard cells, as the margin of the estimate, because a memory's sense path
+need not scale as logic does.
 
 10. Scan
 ========
