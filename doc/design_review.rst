@@ -166,9 +166,11 @@ lesser doubts.
      - A 10% derate on the typical-only SRAM view may be optimistic at the
        slow corner.
      - Low
-     - The SRAM figures are marked as estimates, and the half-cycle reads
-       keep about 5 ns for the wire, which covers a larger derate.
-     - sign-off timing, slow corner
+     - The SRAMs are timed on slow and fast views estimated from the
+       standard cells' scaling between corners, with the 10% derate on top
+       (Specification, section 9.4). The half-cycle reads keep 4.45 ns for
+       the wire at 76 MHz.
+     - sign-off timing, slow corner; ``make sram-paths`` (Record 13)
    * - L7
      - The 3% IR-drop limit must cover both the chip grid and the tile grid,
        whose drops add.
