@@ -166,3 +166,13 @@ yet committed names the commit that first held them.
      - 0
      - 42,737 cells
      - Record 12
+   * - 13
+     - ``77d8144``
+     - record and release runs of release 1.1, both revisions, SRAMs on their corner views
+     - +1.92; +1.65 at 12.658 ns
+     - 0
+     - +0.05
+     - as 9 and 10
+     - 0
+     - 42,737 cells
+     - Record 13
