@@ -209,10 +209,12 @@ pnr-early: $(PNR_DIR)/4_scan.odb $(SRAM_SIGNOFF_VIEWS)
 
 # The placed layout by default, with estimated wires and ideal clocks.
 # RESET_TIMING_STAGE=7_fix times the routed layout from its SPEF with
-# propagated clocks. The rules name no stage database as a
+# propagated clocks. An ECO's database is given by RESET_TIMING_DB,
+# with its SPEF and period. The rules name no stage database as a
 # prerequisite, so that a check never starts the flow, and a missing
 # input fails in the script.
 RESET_TIMING_STAGE  ?= 4_scan
+RESET_TIMING_DB     ?= $(PNR_DIR)/$(RESET_TIMING_STAGE).odb
 RESET_TIMING_SPEF   ?= $(if $(filter 4_scan,$(RESET_TIMING_STAGE)),,$(foreach corner,slow fast,$(PNR_DIR)/$(RESET_TIMING_STAGE)_$(corner).spef))
 RESET_TIMING_PERIOD ?=
 RESET_TIMING_HOLD_UNCERTAINTY ?=
@@ -226,9 +228,9 @@ RESET_FAILS_LOG     := $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAG
 
 check-reset-timing:
 	@mkdir -p $(dir $(RESET_TIMING_LOG))
-	@echo "check-reset-timing: $(PNR_DIR)/$(RESET_TIMING_STAGE).odb $(RESET_TIMING_SPEF)"
+	@echo "check-reset-timing: $(RESET_TIMING_DB) $(RESET_TIMING_SPEF)"
 	@start=$$(date +%s); \
-	RESET_TIMING_DB=$(PNR_DIR)/$(RESET_TIMING_STAGE).odb RESET_TIMING_SPEF="$(RESET_TIMING_SPEF)" \
+	RESET_TIMING_DB=$(RESET_TIMING_DB) RESET_TIMING_SPEF="$(RESET_TIMING_SPEF)" \
 	    RESET_TIMING_PERIOD=$(RESET_TIMING_PERIOD) RESET_TIMING_HOLD_UNCERTAINTY=$(RESET_TIMING_HOLD_UNCERTAINTY) \
 	    timeout $(RESET_TIMING_LIMIT) \
 	    laypnr -no_init -threads $(PNR_THREADS) -exit scripts/check_reset_timing.tcl > $(RESET_TIMING_LOG) 2>&1; \
@@ -450,52 +452,66 @@ check-views-fails: $(HANDOFF_BAD_LIB)
 	@echo "check-views-fails: PASS, the check failed the fast view on the slow SPEF"
 
 # ==================================================================
-# Timing ECO at 79 MHz
+# Timing ECOs: the 79 MHz revision and the 95 MHz grade
 # ==================================================================
 
-# The revision is made from the routed base alone, and each round
-# changes only what fails at 12.658 ns on the sign-off extraction.
+# Each configuration is made from the routed base alone, and each round
+# changes only what fails at its period on the sign-off extraction.
 # The base's DEF is kept beside it as the start of the frozen check.
 # OpenROAD's antenna check of the result must pass, as for the base.
 ECO_DIR        ?= build/eco
 ECO_DEF        := $(ECO_DIR)/neuro_tile_eco79.def
 ECO_GDS        ?= build/neuro_tile_eco79.gds
+ECO95_DIR      ?= build/eco95
+ECO95_DEF      := $(ECO95_DIR)/neuro_tile_eco95.def
+ECO95_GDS      ?= build/neuro_tile_eco95.gds
 ECO_INPUTS     := $(PNR_COMMON) flow/eco.tcl flow/reports.tcl $(PNR_DIR)/7_fix.odb
-ECO_GDS_INPUTS := flow/gds.py $(ECO_DEF) $(GDS_TECH) $(GDS_LEF) $(GDS_LAYOUTS)
 
-export ECO_DIR
+.PHONY: pnr-eco pnr-eco-gds pnr-eco95 pnr-eco95-gds eco-limit-fails
 
-.PHONY: pnr-eco pnr-eco-gds eco-limit-fails
+pnr-eco:       $(ECO_DIR)/eco.odb $(ECO_DIR)/base.def
+pnr-eco-gds:   $(ECO_GDS)
+pnr-eco95:     $(ECO95_DIR)/eco.odb $(ECO95_DIR)/base.def
+pnr-eco95-gds: $(ECO95_GDS)
 
-pnr-eco:     $(ECO_DIR)/eco.odb $(ECO_DIR)/base.def
-pnr-eco-gds: $(ECO_GDS)
+# $(call eco_rules,name,folder,period,gds): the stage, its DEF, the
+# base's DEF beside it and the GDS of one configuration
+define eco_rules
+$(2)/stamps/eco: $$(ECO_INPUTS) FORCE
+	$$(call write_stamp,$$(ECO_INPUTS),$$(PNR_SETTINGS) $(1) $(3) $$(shell openroad -version))
 
-$(ECO_DIR)/stamps/eco: $(ECO_INPUTS) FORCE
-	$(call write_stamp,$(ECO_INPUTS),$(PNR_SETTINGS) $(shell openroad -version))
+$(2)/eco.odb: $(2)/stamps/eco
+	@mkdir -p $(2)/logs
+	ECO_NAME=$(1) ECO_DIR=$(2) ECO_PERIOD=$(3) \
+	    laypnr -no_init -threads $$(PNR_THREADS) -exit flow/eco.tcl > $(2)/logs/eco.log 2>&1 \
+	    || { tail -n 40 $(2)/logs/eco.log; exit 1; }
+	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2)/logs/eco.log \
+	    || { echo "$(1): a constraint matches nothing"; exit 1; }
+	ANTENNA_DEF=$(2)/neuro_tile_$(1).def ANTENNA_LIST=$(2)/reports/eco_antenna_near.tsv ANTENNA_STRICT=1 \
+	    openroad -no_init -exit flow/antenna.tcl > $(2)/logs/eco_antenna.log 2>&1 \
+	    || { tail -n 20 $(2)/logs/eco_antenna.log; rm -f $$@; exit 1; }
+	@grep "^antenna:" $(2)/logs/eco_antenna.log
+	@grep -E "^(round [0-9]+:|eco:)" $(2)/logs/eco.log
 
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/stamps/eco
-	$(call pnr_stage,eco,eco,$(ECO_DIR))
-	ANTENNA_DEF=$(ECO_DEF) ANTENNA_LIST=$(ECO_DIR)/reports/eco_antenna_near.tsv ANTENNA_STRICT=1 \
-	    openroad -no_init -exit flow/antenna.tcl > $(ECO_DIR)/logs/eco_antenna.log 2>&1 \
-	    || { tail -n 20 $(ECO_DIR)/logs/eco_antenna.log; rm -f $@; exit 1; }
-	@grep "^antenna:" $(ECO_DIR)/logs/eco_antenna.log
-	@grep -E "^(round [0-9]+:|eco:)" $(ECO_DIR)/logs/eco.log
+$(2)/neuro_tile_$(1).def: $(2)/eco.odb
 
-$(ECO_DEF): $(ECO_DIR)/eco.odb
+$(2)/base.def: $$(PNR_DIR)/7_fix.odb
+	@mkdir -p $$(@D)
+	cp $$(PNR_DIR)/neuro_tile.def $$@
 
-$(ECO_DIR)/base.def: $(PNR_DIR)/7_fix.odb
-	@mkdir -p $(@D)
-	cp $(PNR_DIR)/neuro_tile.def $@
+$(2)/stamps/gds: flow/gds.py $(2)/neuro_tile_$(1).def $$(GDS_TECH) $$(GDS_LEF) $$(GDS_LAYOUTS) FORCE
+	$$(call write_stamp,flow/gds.py $(2)/neuro_tile_$(1).def $$(GDS_TECH) $$(GDS_LEF) $$(GDS_LAYOUTS),$(4) $$(shell klayout -v))
 
-$(ECO_DIR)/stamps/gds: $(ECO_GDS_INPUTS) FORCE
-	$(call write_stamp,$(ECO_GDS_INPUTS),$(ECO_GDS) $(shell klayout -v))
+$(4): $(2)/stamps/gds
+	$$(call stream_gds,$(2)/neuro_tile_$(1).def,$(2))
+endef
 
-$(ECO_GDS): $(ECO_DIR)/stamps/gds
-	$(call stream_gds,$(ECO_DEF),$(ECO_DIR))
+$(eval $(call eco_rules,eco79,$(ECO_DIR),12.658,$(ECO_GDS)))
+$(eval $(call eco_rules,eco95,$(ECO95_DIR),10.526,$(ECO95_GDS)))
 
 # One round at 10.5 ns with a limit of 0.01% of the base's instances
-# must stop on the limit, since repair changes 12 cells there on the base
-# of Record 9.
+# must stop on the limit, since repair makes more than 4 changes there
+# on the frozen base.
 # Like the reset timing checks, the rule names no stage database, and
 # a missing one fails in the script.
 ECO_FAILS_DIR := build/eco_limit
@@ -533,6 +549,57 @@ eco-trial:
 	@grep "^antenna:" $(ECO_TRIAL_DIR)/logs/eco_antenna.log
 	@grep -E "^(round [0-9]+:|eco:)" $(ECO_TRIAL_LOG)
 	@cat $(ECO_TRIAL_DIR)/reports/eco_summary.rpt
+
+# ==================================================================
+# Congestion of the grade on the base's terms
+# ==================================================================
+
+# The ECO's incremental routing offers every track, so the grade's
+# layout and the base's are each routed globally again, in a session
+# that writes no database, with the base's layer adjustments, and their
+# edges are compared in the area below synapse_ram1 (Record 9) and a
+# ring of three gcells around it. An edge with more overflow than the
+# base's fails. The comparison must fail on the grade's table with 3
+# more tracks of demand on every edge.
+CONGESTION_AREA   := 869 303 897 345
+CONGESTION_RING   := 3
+CONGESTION_BASE   := $(PNR_DIR)/reports/congestion_edges.tsv
+CONGESTION_ECO95  := $(ECO95_DIR)/reports/congestion_edges.tsv
+CONGESTION_REPORT := $(ECO95_DIR)/reports/congestion_compare.rpt
+CONGESTION_BAD    := build/congestion_fails
+
+.PHONY: eco95-congestion eco-congestion-fails
+
+# $(call congestion_table,database): the edge table of one layout
+define congestion_table
+	@mkdir -p $(@D)
+	CONGESTION_DB=$(1) CONGESTION_TABLE=$@ CONGESTION_AREA="$(CONGESTION_AREA)" CONGESTION_RING=$(CONGESTION_RING) \
+	    laypnr -no_init -threads $(PNR_THREADS) -exit scripts/congestion_edges.tcl > $(basename $@).log 2>&1 \
+	    || { tail -n 20 $(basename $@).log; rm -f $@; exit 1; }
+endef
+
+$(CONGESTION_BASE): $(PNR_DIR)/7_fix.odb scripts/congestion_edges.tcl flow/config.tcl
+	$(call congestion_table,$(PNR_DIR)/7_fix.odb)
+
+$(CONGESTION_ECO95): $(ECO95_DIR)/eco.odb scripts/congestion_edges.tcl flow/config.tcl
+	$(call congestion_table,$(ECO95_DIR)/eco.odb)
+
+$(CONGESTION_REPORT): $(CONGESTION_BASE) $(CONGESTION_ECO95) scripts/compare_congestion.py
+	python3 scripts/compare_congestion.py --base $(CONGESTION_BASE) --layout $(CONGESTION_ECO95) --report $@ \
+	    || { mv -f $@ $@.failed; exit 1; }
+
+eco95-congestion: $(CONGESTION_REPORT)
+
+eco-congestion-fails: $(CONGESTION_BASE) $(CONGESTION_ECO95) scripts/compare_congestion.py
+	@mkdir -p $(CONGESTION_BAD)
+	awk -F'\t' 'BEGIN { OFS = "\t" } /^#/ || $$1 == "layer" { print; next } { $$6 += 3; print }' \
+	    $(CONGESTION_ECO95) > $(CONGESTION_BAD)/crowded_edges.tsv
+	@if python3 scripts/compare_congestion.py --base $(CONGESTION_BASE) --layout $(CONGESTION_BAD)/crowded_edges.tsv \
+	    --report $(CONGESTION_BAD)/compare.rpt > $(CONGESTION_BAD)/compare.log 2>&1; \
+	then echo "eco-congestion-fails: FAIL, the comparison passed 3 more tracks of demand on every edge"; exit 1; fi
+	@grep -E '^compare_congestion: FAIL, [1-9][0-9]* edges worse' $(CONGESTION_BAD)/compare.log \
+	    || { tail -n 5 $(CONGESTION_BAD)/compare.log; echo "eco-congestion-fails: FAIL, the comparison stopped otherwise"; exit 1; }
+	@echo "eco-congestion-fails: PASS, the comparison failed the crowded edges"
 
 # ==================================================================
 # Worst paths by class
