@@ -12,7 +12,8 @@ SIGNOFF_CONFIG := signoff/neuro_tile.toml
 SIGNOFF_FLAGS  ?=
 CI_DIR         := build/ci
 
-.PHONY: all test function placed-equiv ci signoff signoff-eco signoff-all views-eco-commit
+.PHONY: all test function placed-equiv ci signoff signoff-eco signoff-eco95 signoff-all views-eco-commit \
+        views-eco95-commit
 
 all: pnr
 
@@ -80,5 +81,38 @@ views-eco-commit: pnr-eco
 	$(MAKE) views-commit $(ECO_VIEWS)
 	cp $(ECO_DIR)/reports/round_*_changes.tsv $(ECO_DIR)/reports/eco_summary.rpt views/eco79/
 
-# Both revisions from the sources, each with its whole sign-off
-signoff-all: signoff signoff-eco
+# The 95 MHz grade, made from the routed base by the ECO stage at
+# 10.526 ns: the congestion comparison seen to fail on a bad input, the
+# shift simulation of its netlist, the reset timing on its database,
+# its views and their read-back, its congestion against the base's,
+# then the whole sign-off run. The congestion comparison fails on the
+# grade (an open miss, see the README); the sign-off run is made all the
+# same, and the target fails after it.
+ECO95_PERIOD         := 10.526
+ECO95_SIGNOFF_CONFIG := signoff/neuro_tile_eco95.toml
+ECO95_VIEWS          := HANDOFF_DB=$(ECO95_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO95_DIR)/eco_slow.spef \
+                        HANDOFF_SPEF_FAST=$(ECO95_DIR)/eco_fast.spef HANDOFF_PERIOD=$(ECO95_PERIOD) \
+                        HANDOFF_DIR=$(ECO95_DIR)/views HANDOFF_COMMIT_DIR=views/eco95
+
+ECO95_CONGESTION_STATUS := $(ECO95_DIR)/reports/congestion.status
+
+signoff-eco95: pnr-eco95 pnr-eco95-gds $(SRAM_SIGNOFF_VIEWS)
+	$(MAKE) eco-congestion-fails
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO95_DIR)/eco.v
+	$(MAKE) check-reset-timing RESET_TIMING_DB=$(ECO95_DIR)/eco.odb \
+	    RESET_TIMING_SPEF="$(ECO95_DIR)/eco_slow.spef $(ECO95_DIR)/eco_fast.spef" \
+	    RESET_TIMING_PERIOD=$(ECO95_PERIOD) RESET_TIMING_LOG=$(ECO95_DIR)/reports/check_reset_timing.log
+	$(MAKE) views check-views $(ECO95_VIEWS)
+	@if $(MAKE) eco95-congestion; then echo passed > $(ECO95_CONGESTION_STATUS); \
+	else echo failed > $(ECO95_CONGESTION_STATUS); echo "signoff-eco95: the congestion comparison failed, the sign-off run goes on"; fi
+	signoff run $(ECO95_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	@grep -qx passed $(ECO95_CONGESTION_STATUS) \
+	    || { echo "signoff-eco95: FAIL, the congestion comparison failed, see $(ECO95_DIR)/reports/congestion_compare.rpt.failed"; exit 1; }
+
+views-eco95-commit: pnr-eco95
+	$(MAKE) views-commit $(ECO95_VIEWS)
+	cp $(ECO95_DIR)/reports/round_*_changes.tsv $(ECO95_DIR)/reports/eco_summary.rpt views/eco95/
+
+# The base, the revision and the grade from the sources, each with its
+# whole sign-off
+signoff-all: signoff signoff-eco signoff-eco95

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------
 
 # TILE_MODE (func or shift) and CLK_PERIOD come from Tcl or the
-# environment. CLK_PERIOD is 12.658 for the ECO revision.
+# environment. CLK_PERIOD is 12.658 for the 79 MHz revision and 10.526
+# for the 95 MHz grade.
 set tile_mode func
 if {[info exists ::TILE_MODE]} {
     set tile_mode $::TILE_MODE
@@ -132,6 +133,14 @@ set_output_delay {*}$ring_reference -min 0.0               [get_ports {scan_out[
 # Asynchronous inputs and clock crossings
 # ==================================================================
 
+# The bound is the same at every clk period. At the 95 MHz grade's
+# 10.526 ns it is longer than one core cycle, and still safe: the core
+# takes a command word only after its request has passed the two-stage
+# synchronizer, so two core cycles (21.05 ns) pass between the word's
+# launch and its capture, and a word that settles within 12.658 ns is
+# stable by then. The response word is taken after the acknowledge has
+# passed two ring_clk cycles (100 ns), and the resets and scan_en are
+# released or moved through synchronizers or with the clocks stopped.
 set crossing_bound 12.658
 
 if {$tile_mode eq "func"} {

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# eco.tcl  Timing ECO of the routed base at 79 MHz
+# eco.tcl  Timing ECO of the routed base (79 MHz revision, 95 MHz grade)
 # ------------------------------------------------------------------
 
 source flow/config.tcl
@@ -23,13 +23,20 @@ set ::clock_tree_built 1
 # Settings
 # ==================================================================
 
-# Period of the revision, the share of the base's instances that all
-# rounds together may touch, in percent, and the most rounds. The make
-# rules change them only to show that a round stops.
+# Name and period of the configuration, the share of the base's
+# instances that all rounds together may change, in percent, the most
+# rounds, and the setup margin that repair aims at. The make rules set
+# the name and period of each configuration, and change the limit and
+# rounds only to show that a round stops. The margin covers the
+# difference between this extraction and sign-off's, up to 40 ps
+# kinder here on the base.
+set eco_name     eco79
 set eco_period   12.658
 set change_limit 4.0
 set round_limit  3
-foreach {variable name} {eco_period ECO_PERIOD change_limit ECO_CHANGE_LIMIT round_limit ECO_ROUNDS} {
+set setup_margin 0.05
+foreach {variable name} {eco_name ECO_NAME eco_period ECO_PERIOD change_limit ECO_CHANGE_LIMIT round_limit ECO_ROUNDS
+                         setup_margin ECO_SETUP_MARGIN} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         set $variable $::env($name)
     }
@@ -40,8 +47,8 @@ foreach {variable name} {eco_period ECO_PERIOD change_limit ECO_CHANGE_LIMIT rou
 # read 0.50.
 set slew_limit 0.45
 
-# Fill and decap are not counted, nor compared
-set uncounted_masters {__(fill|decap)_[0-9]+$}
+# Tap, fill and decap cells are not counted, nor compared
+set uncounted_masters {__(fill|decap|tapvpwrvgnd)_[0-9]+$}
 
 # ==================================================================
 # Sign-off parasitics
@@ -93,7 +100,8 @@ proc load_mode {mode period} {
 
 # Slacks and limit violations of one database at both periods in func
 # and in shift, whose period does not follow CLK_PERIOD. Only the
-# revision's period decides whether timing is met.
+# configuration's period decides whether timing is met: setup at the
+# margin, hold at zero.
 proc measure {label} {
     extract_signoff [string map {" " _} $label]
     set rows {}
@@ -107,7 +115,8 @@ proc measure {label} {
         lappend rows $row
         if {$period == $::eco_period} {
             lassign $row - - - setup_slow setup_fast hold_slow hold_fast slews caps
-            if {min($setup_slow, $setup_fast, $hold_slow, $hold_fast) < 0 || $slews > 0 || $caps > 0} {
+            if {min($setup_slow, $setup_fast) < $::setup_margin || min($hold_slow, $hold_fast) < 0
+                || $slews > 0 || $caps > 0} {
                 set met 0
             }
         }
@@ -193,6 +202,12 @@ proc layout_changes {before after} {
     return [dict create rows $rows rewired $rewired nets [dict keys $nets]]
 }
 
+# Changes of all kinds together: an instance that is resized and moved
+# counts twice
+proc change_count {changes} {
+    return [llength [dict get $changes rows]]
+}
+
 proc touched_instances {changes} {
     set names [dict create]
     foreach row [dict get $changes rows] {
@@ -201,12 +216,59 @@ proc touched_instances {changes} {
     return [dict size $names]
 }
 
+# The worst setup path at the slow corner through each output of the
+# changed cells, right after repair: its class (as in the flow's
+# worst-path report), endpoint and slack
+set path_classes [dict create]
+
+proc path_class {start end} {
+    set start_cell [file dirname $start]
+    set end_cell   [file dirname $end]
+    if {$end_cell eq "."} {
+        return to_output
+    } elseif {[dict exists $::protected_cells $end_cell] && [dict get $::protected_cells $end_cell] eq "macro"} {
+        return to_sram
+    } elseif {[regexp {dlclkp_[0-9]+$} [[[$::block findInst $end_cell] getMaster] getName]]} {
+        return to_clock_gate
+    } elseif {$start_cell eq "."} {
+        return from_input
+    } elseif {[dict exists $::protected_cells $start_cell] && [dict get $::protected_cells $start_cell] eq "macro"} {
+        return from_sram
+    }
+    return reg_to_reg
+}
+
+proc classify_paths {names} {
+    foreach name $names {
+        if {[$::block findInst $name] eq "NULL"} {
+            continue
+        }
+        set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"]
+        set path    ""
+        if {[llength $outputs] > 0} {
+            set path [lindex [find_timing_paths -through $outputs -path_delay max -corner slow -sort_by_slack] 0]
+        }
+        if {$path eq ""} {
+            dict set ::path_classes $name [list none - -]
+            continue
+        }
+        set start [get_full_name [get_property $path startpoint]]
+        set end   [get_full_name [get_property $path endpoint]]
+        dict set ::path_classes $name [list [path_class $start $end] $end [format "%.3f" [get_property $path slack]]]
+    }
+}
+
 proc write_change_list {round changes} {
     set table [open $::reports/round_${round}_changes.tsv w]
-    puts $table "# Generated by make pnr-eco from $::stage_input, do not edit"
-    puts $table [join {round instance action old_master new_master old_location new_location} "\t"]
+    puts $table "# Generated by the $::eco_name ECO stage (flow/eco.tcl) from $::stage_input, do not edit"
+    puts $table "# path: the worst setup path at the slow corner through the cell's outputs right after repair"
+    puts $table [join {round instance action old_master new_master old_location new_location path_class path_end path_slack} "\t"]
     foreach row [dict get $changes rows] {
-        puts $table [join [concat $round $row] "\t"]
+        set path [list - - -]
+        if {[dict exists $::path_classes [lindex $row 0]]} {
+            set path [dict get $::path_classes [lindex $row 0]]
+        }
+        puts $table [join [concat $round $row $path] "\t"]
     }
     close $table
 }
@@ -335,10 +397,10 @@ proc pin_shapes {} {
 proc check_round {round changes} {
     set after [layout_snapshot]
     set total [layout_changes $::base_cells $after]
-    set count [touched_instances $total]
+    set count [change_count $total]
     if {$count > $::limit_count} {
         write_change_list $round $changes
-        error [format "eco: round %d would change %d instances, over the limit of %d (%.2f%% of %d)" \
+        error [format "eco: round %d would change the layout %d times, over the limit of %d (%.2f%% of %d base instances)" \
                    $round $count $::limit_count $::change_limit $::base_count]
     }
     foreach row [dict get $total rows] {
@@ -382,9 +444,10 @@ set notes      {}
 
 proc write_summary {} {
     set summary [open $::reports/eco_summary.rpt w]
-    puts $summary "Generated by make pnr-eco from $::stage_input, do not edit"
+    puts $summary "Generated by the $::eco_name ECO stage (flow/eco.tcl) from $::stage_input, do not edit"
     puts $summary "ECO of $::stage_input at $::eco_period ns, on sign-off extraction (slow max RC, fast min RC)"
-    puts $summary "Base instances: $::base_count, all but fill and decap; limit $::change_limit% or $::limit_count instances"
+    puts $summary "Base instances: $::base_count, all but tap, fill and decap; limit $::change_limit% or $::limit_count changes of all kinds together"
+    puts $summary "Setup is repaired to a margin of $::setup_margin ns, hold to 0."
     puts $summary "Shift mode times both clocks at 40 ns at either period."
     puts $summary ""
     puts $summary [format "%-10s %-6s %7s %11s %11s %10s %10s %6s %5s" \
@@ -394,7 +457,7 @@ proc write_summary {} {
     }
     puts $summary ""
     puts $summary [format "%-5s %5s %7s %7s %5s %7s %6s %6s %5s %7s  %s" \
-        round added removed resized moved touched share nets drc antenna result]
+        round added removed resized moved changes share nets drc antenna result]
     foreach row $::round_rows {
         puts $summary [format "%-5s %5s %7s %7s %5s %7s %6s %6s %5s %7s  %s" {*}$row]
     }
@@ -470,8 +533,8 @@ try {
             if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
                 repair_design
             }
-            if {[worst_slack -max] < 0} {
-                repair_timing -setup -skip_pin_swap -skip_remap -skip_last_gasp -copy_registers off
+            if {[worst_slack -max] < $setup_margin} {
+                repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_remap -skip_last_gasp -copy_registers off
             }
             if {[worst_slack -min] < 0} {
                 repair_timing -hold -skip_pin_swap -skip_remap -hold_missed_only -copy_registers off
@@ -479,7 +542,9 @@ try {
         }
         release
         load_mode func $eco_period
-        check_round $round [layout_changes $before [layout_snapshot]]
+        set repaired [layout_changes $before [layout_snapshot]]
+        check_round $round $repaired
+        classify_paths [lsort -unique [lmap row [dict get $repaired rows] {lindex $row 0}]]
 
         # Only new, resized and moved cells are legalized
         set changes [layout_changes $before [layout_snapshot]]
@@ -535,9 +600,10 @@ try {
         set count   [check_round $round $changes]
         write_change_list $round $changes
         write_db $eco_dir/round_$round.odb
-        lappend round_rows [list $round {*}[count_actions $changes] [touched_instances $changes] \
-            [format "%.2f%%" [expr {100.0 * [touched_instances $changes] / $base_count}]] [llength [dict get $changes nets]] \
-            $drc_total $antenna_count "repaired, $count instances touched since the base"]
+        write_def $eco_dir/round_$round.def
+        lappend round_rows [list $round {*}[count_actions $changes] [change_count $changes] \
+            [format "%.2f%%" [expr {100.0 * [change_count $changes] / $base_count}]] [llength [dict get $changes nets]] \
+            $drc_total $antenna_count "repaired, $count changes since the base"]
         if {$drc_total > 0 || $antenna_count > 0} {
             error "eco: round $round leaves $drc_total DRC and $antenna_count antenna violations"
         }
@@ -561,15 +627,15 @@ if {$changed} {
 
 set antenna_total [check_antennas -report_file $reports/eco_antenna.rpt]
 set final         [layout_changes $base_cells [layout_snapshot]]
-lappend notes [format "since the base: %d added, %d removed, %d resized, %d moved; %d antenna violations" \
-    {*}[count_actions $final] $antenna_total]
+lappend notes [format "since the base: %d added, %d removed, %d resized, %d moved, %d changes of %d allowed; %d antenna violations" \
+    {*}[count_actions $final] [change_count $final] $limit_count $antenna_total]
 write_summary
 if {$antenna_total > 0} {
     error "eco: $antenna_total antenna violations remain"
 }
 
 write_db  $eco_dir/eco.odb
-write_def $eco_dir/${design_top}_eco79.def
+write_def $eco_dir/${design_top}_${eco_name}.def
 write_verilog -remove_cells [list $tap_master] $eco_dir/eco.v
 
 # The extraction of the last state measured, for the hand-off views
@@ -582,4 +648,5 @@ report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 -field
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 -fields {slew cap fanout} \
     >> $reports/eco_timing_$eco_period.rpt
 
-puts [format "eco: %d rounds, %d instances touched of %d" [llength $round_rows] [touched_instances $final] $base_count]
+puts [format "eco: %d rounds, %d changes (%d instances) of %d allowed, base %d instances" [llength $round_rows] \
+    [change_count $final] [touched_instances $final] $limit_count $base_count]

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# report_sram_paths.tcl  Worst path of each class by mode and corner
+# report_sram_paths.tcl  Worst path of each class, failing endpoints and TNS
 # ------------------------------------------------------------------
 
 # Runs from the repository root in the router, on a routed database
@@ -170,6 +170,26 @@ set classes [dict create \
 set loaded_mode $tile_mode
 set rows        {}
 set missing     {}
+set totals      {}
+
+# Failing endpoints and their total negative slack, from one path to
+# each endpoint with negative slack
+proc failing_endpoints {path_delay corner} {
+    set ends [dict create]
+    foreach path [find_timing_paths -path_delay $path_delay -corner $corner -slack_max 0 \
+                      -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set end   [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {$slack < 0 && (![dict exists $ends $end] || $slack < [dict get $ends $end])} {
+            dict set ends $end $slack
+        }
+    }
+    set total 0.0
+    foreach slack [dict values $ends] {
+        set total [expr {$total + $slack}]
+    }
+    return [list [dict size $ends] $total]
+}
 
 foreach mode $modes {
     if {$mode eq "func" && $loaded_mode eq "shift"} {
@@ -184,6 +204,8 @@ foreach mode $modes {
         puts [format "%-5s %-4s clk %.3f ns: worst setup %.3f, worst hold %.3f over all paths" $mode $corner \
             [get_property [get_clocks clk] period] [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
         foreach {check path_delay} {setup max hold min} {
+            lassign [failing_endpoints $path_delay $corner] count total
+            lappend totals [list $mode $corner $check $count [format "%.3f" $total]]
             dict for {class filter} $classes {
                 set worst [lindex [find_timing_paths {*}$filter -path_delay $path_delay -corner $corner -sort_by_slack] 0]
                 if {$worst eq ""} {
@@ -213,6 +235,11 @@ set table [open $report_file w]
 puts $table [format $line_format mode corner check class slack startpoint endpoint]
 foreach row $rows {
     puts $table [format $line_format {*}$row]
+}
+puts $table ""
+puts $table [format "%-5s  %-6s  %-5s  %17s  %9s" mode corner check "failing endpoints" "TNS (ns)"]
+foreach row $totals {
+    puts $table [format "%-5s  %-6s  %-5s  %17d  %9s" {*}$row]
 }
 close $table
 

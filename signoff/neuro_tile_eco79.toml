@@ -48,24 +48,30 @@ reason = "The revision may only resize, buffer, add inverter pairs, clone gates 
 figure = "period_ns"
 max    = 12.658
 
-# Each kind of change is bounded at 4% of the base's 90,489 instances
-# (all but fill and decap) in build/pnr/7_fix.odb of the base build
-# that the ECO started from (Record 9), 3,619 cells.
+# All changes together are bounded at 4% of the base's 42,746
+# instances other than tap, fill and decap cells (the nine macros
+# included) in build/pnr/7_fix.odb of the frozen base, 1,709 cells.
+# Each kind alone is held to the same bound, and so is their sum.
 [[goal]]
 figure = "cells_added"
-max    = 3619
+max    = 1709
 
 [[goal]]
 figure = "cells_removed"
-max    = 3619
+max    = 1709
 
 [[goal]]
 figure = "cells_resized"
-max    = 3619
+max    = 1709
 
 [[goal]]
 figure = "cells_moved"
-max    = 3619
+max    = 1709
+
+[[goal]]
+figure = "cells_changed"
+value  = "cells_added + cells_removed + cells_resized + cells_moved"
+max    = 1709
 
 # ==================================================================
 # SRAM macros
