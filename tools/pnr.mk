@@ -578,10 +578,10 @@ define congestion_table
 	    || { tail -n 20 $(basename $@).log; rm -f $@; exit 1; }
 endef
 
-$(CONGESTION_BASE): $(PNR_DIR)/7_fix.odb scripts/congestion_edges.tcl flow/config.tcl
+$(CONGESTION_BASE): $(PNR_DIR)/7_fix.odb scripts/congestion_edges.tcl scripts/route_again.tcl flow/config.tcl
 	$(call congestion_table,$(PNR_DIR)/7_fix.odb)
 
-$(CONGESTION_ECO95): $(ECO95_DIR)/eco.odb scripts/congestion_edges.tcl flow/config.tcl
+$(CONGESTION_ECO95): $(ECO95_DIR)/eco.odb scripts/congestion_edges.tcl scripts/route_again.tcl flow/config.tcl
 	$(call congestion_table,$(ECO95_DIR)/eco.odb)
 
 $(CONGESTION_REPORT): $(CONGESTION_BASE) $(CONGESTION_ECO95) scripts/compare_congestion.py
