@@ -5,10 +5,9 @@
 # Runs from the repository root in the router. It reads the base's
 # routed database, applies the changes of one instance from an ECO's
 # change lists (resize and move; an added or removed cell stops it),
-# takes the signal wires off in this session only, routes every net
-# globally with the base's layer adjustments as congestion_edges.tcl
-# does, and prints the capacity and demand of the given gcell edges.
-# The database is not written.
+# routes every net globally again with the base's layer adjustments as
+# congestion_edges.tcl does (route_again.tcl), and prints the capacity
+# and demand of the given gcell edges. The database is not written.
 
 source flow/config.tcl
 
@@ -73,16 +72,8 @@ if {$applied == 0} {
     fail "no change of $instance in $change_files"
 }
 
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion
+source scripts/route_again.tcl
+route_again
 
 set grid [$block getGCellGrid]
 foreach {layer_name x y} $edges {

@@ -44,19 +44,8 @@ set units [$block getDbUnitsPerMicron]
 
 # Every signal net is routed anew, so the demand is that of a global
 # route of the whole layout, as at the base's route stage
-set destroyed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-    }
-}
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -allow_congestion
+source scripts/route_again.tcl
+set destroyed [route_again]
 
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} {
