@@ -65,7 +65,8 @@ signoff: pnr-gds check-floorplan $(SRAM_SIGNOFF_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 # The 79 MHz revision, made from the routed base by the ECO stage, with
-# its change limit seen to stop a round on a bad input
+# its change limit seen to stop a round on a bad input and its netlist
+# proved equivalent to the RTL
 ECO_SIGNOFF_CONFIG := signoff/neuro_tile_eco79.toml
 ECO_VIEWS          := HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO_DIR)/eco_slow.spef \
                       HANDOFF_SPEF_FAST=$(ECO_DIR)/eco_fast.spef HANDOFF_PERIOD=12.658 \
@@ -73,6 +74,7 @@ ECO_VIEWS          := HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO_DIR)
 
 signoff-eco: pnr-eco pnr-eco-gds $(SRAM_SIGNOFF_VIEWS)
 	$(MAKE) eco-limit-fails
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/eco.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/eco.v
 	$(MAKE) views check-views $(ECO_VIEWS)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -83,7 +85,7 @@ views-eco-commit: pnr-eco
 
 # The 95 MHz grade, made from the routed base by the ECO stage at
 # 10.526 ns: the congestion comparison seen to fail on a bad input, the
-# shift simulation of its netlist, the reset timing on its database,
+# equivalence of its netlist with the RTL, the shift simulation of it, the reset timing on its database,
 # its views and their read-back, its congestion against the base's,
 # then the whole sign-off run. The congestion comparison fails on the
 # grade (an open miss, see the README); the sign-off run is made all the
@@ -98,6 +100,7 @@ ECO95_CONGESTION_STATUS := $(ECO95_DIR)/reports/congestion.status
 
 signoff-eco95: pnr-eco95 pnr-eco95-gds $(SRAM_SIGNOFF_VIEWS)
 	$(MAKE) eco-congestion-fails
+	$(MAKE) equiv EQUIV_NETLIST=$(ECO95_DIR)/eco.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO95_DIR)/eco.v
 	$(MAKE) check-reset-timing RESET_TIMING_DB=$(ECO95_DIR)/eco.odb \
 	    RESET_TIMING_SPEF="$(ECO95_DIR)/eco_slow.spef $(ECO95_DIR)/eco_fast.spef" \
