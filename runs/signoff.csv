@@ -29,3 +29,19 @@ neuro_tile_eco79,setup_slack_ns,1.64647
 neuro_tile_eco79,synth_cells,25610
 neuro_tile_eco79,timed_endpoints,45063
 neuro_tile_eco79,wire_length_um,3.50158e+06
+neuro_tile_eco95,bench_sweep_cycles,270
+neuro_tile_eco95,bench_updates_per_cycle,3.723
+neuro_tile_eco95,cell_area_um2,486862
+neuro_tile_eco95,cells_changed,15
+neuro_tile_eco95,core_area_um2,5.9403e+06
+neuro_tile_eco95,die_area_um2,6.04904e+06
+neuro_tile_eco95,excepted_endpoints,16294
+neuro_tile_eco95,exceptions,10
+neuro_tile_eco95,hold_slack_ns,0.048433
+neuro_tile_eco95,max_delays_ns,12.658
+neuro_tile_eco95,period_ns,10.526
+neuro_tile_eco95,power_mw,143.178
+neuro_tile_eco95,setup_slack_ns,0.239529
+neuro_tile_eco95,synth_cells,25610
+neuro_tile_eco95,timed_endpoints,45063
+neuro_tile_eco95,wire_length_um,3.50159e+06
