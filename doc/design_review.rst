@@ -333,3 +333,76 @@ of Record 8 was timed with the clear arcs enabled for the figures below.
        assertion needs no bound through the clear pins, since the gates of
        R17 and R20 carry it.
      - reset timing check, sign-off timing
+
+Reading of the 95 MHz grade
+===========================
+
+The grade's ECO (the stage, its sign-off configuration, the make rules
+and the runs of Record 14) was read against the ECO rules of the
+requirements and the grade's own terms before its record run. Each row
+names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R26
+     - The stage's extraction and sign-off's read the same layout
+       differently (on the base at 13.157 ns the stage read up to 40 ps
+       kinder), so a round that the stage finds met at zero slack can fail
+       at sign-off.
+     - High
+     - Fixed. Repair aims at a setup margin of 0.05 ns on the stage's
+       extraction, a round counts as met only at that margin, and each
+       round's DEF is timed by sign-off's timing check in a run of its own
+       before it counts. At 10.526 ns the stage read the frozen base at
+       -0.340 ns and sign-off at -0.129 ns; after round 1, +0.092 and
+       +0.240 ns (Record 14, section 3).
+     - ECO summary; ``signoff run --only timing`` on ``round_1.def``
+   * - R27
+     - The grade's first release run is made before its figures are in
+       ``runs/signoff.csv``, so its record check has no row to compare, or
+       compares with figures of another commit.
+     - Medium
+     - Fixed in the order of the runs: the grade's views are committed, one
+       run with ``--record`` renews its rows and they are committed, and the
+       release run is made on that commit.
+     - record and release runs of Record 14
+   * - R28
+     - The ECO adds or resizes cells on paths from the second reset stage,
+       which changes the hold at the first reset edge through the clear pins.
+       Sign-off does not time that edge.
+     - Medium
+     - Fixed. ``make signoff-eco95`` runs the reset timing check on the ECO
+       database with its own SPEF at 10.526 ns.
+     - reset timing check on the grade (``check-reset-timing`` with
+       ``RESET_TIMING_DB``)
+   * - R29
+     - The 4% bound was held on each kind of change alone (3,619 each) and
+       counted tap cells in the base, so an ECO could have made 14,476
+       changes, over eight times 4% of the real instances.
+     - High
+     - Fixed. The base counts 42,746 instances other than tap, fill and
+       decap cells (``build/pnr/7_fix.odb``), so 1,709 changes of all kinds
+       together. The stage stops a round past that sum, and sign-off has a
+       goal on the sum besides the four kinds, in both ECO configurations.
+     - sign-off goals ``cells_*`` and ``cells_changed``; ``make
+       eco-limit-fails``
+   * - R30
+     - The ECO's incremental routing offers every track, and the router's
+       congestion report on a routed database holds the markers of the
+       database's earlier route, so the stage's own congestion check cannot
+       show that the changes crowd the gcells below ``synapse_ram1``, where
+       the base's global route was tightest (105%).
+     - Medium
+     - Fixed. The grade's and the base's layouts are routed globally again
+       with the base's layer adjustments, in sessions that write no
+       database, and their edges are compared one by one in that area and a
+       ring of three gcells; an edge with more overflow than the base's
+       fails.
+     - ``make eco95-congestion``; ``make eco-congestion-fails``

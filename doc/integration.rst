@@ -210,27 +210,27 @@ side, and the chip tree must deliver ``clk`` and ``ring_clk`` to the tile's
 pins early by that delay. The budgets in the three timing cases are given
 below.
 
-===================================  ============  =================  ========  ========  ========
-Ports                                Clock         Rule               76 MHz    79 MHz    Shift
-===================================  ============  =================  ========  ========  ========
-``west_*``, ``east_*``               ``clk``       45% of the period  5.921 ns  5.696 ns  18.0 ns
-``ring_in_*``, ``ring_out_*``        ``ring_clk``  20 ns              20.0 ns   20.0 ns   20.0 ns
-``scan_in[0:6]``, ``scan_out[0:6]``  ``clk``       45% of the period  5.921 ns  5.696 ns  18.0 ns
-``scan_in[7]``, ``scan_out[7]``      ``ring_clk``  45% of the period  22.5 ns   22.5 ns   18.0 ns
-===================================  ============  =================  ========  ========  ========
+===================================  ============  =================  ========  ========  ========  ========
+Ports                                Clock         Rule               76 MHz    79 MHz    95 MHz    Shift
+===================================  ============  =================  ========  ========  ========  ========
+``west_*``, ``east_*``               ``clk``       45% of the period  5.921 ns  5.696 ns  4.737 ns  18.0 ns
+``ring_in_*``, ``ring_out_*``        ``ring_clk``  20 ns              20.0 ns   20.0 ns   20.0 ns   20.0 ns
+``scan_in[0:6]``, ``scan_out[0:6]``  ``clk``       45% of the period  5.921 ns  5.696 ns  4.737 ns  18.0 ns
+``scan_in[7]``, ``scan_out[7]``      ``ring_clk``  45% of the period  22.5 ns   22.5 ns   22.5 ns   18.0 ns
+===================================  ============  =================  ========  ========  ========  ========
 
 Inside the tile, the paths from the west pins to the input buffer and from
 the flops of ``west_ready``, ``east_valid`` and ``east_data`` to their pins
-therefore have 13.157 - 5.921 - 0.4 = 6.8 ns at 76 MHz (6.56 ns at 79 MHz),
-less the delay or setup of the flop. The ring ports keep
+therefore have 13.157 - 5.921 - 0.4 = 6.8 ns at 76 MHz (6.56 ns at 79 MHz,
+5.39 ns at 95 MHz), less the delay or setup of the flop. The ring ports keep
 50 - 20 - 0.4 = 29.6 ns inside the tile.
 
 ``east_ready`` is the only input that is used combinationally. It drives the
 load enable of the 33 flops of the east register and the pops of the egress
 queue and the pending-vector buffer in the cycle of the transfer, so that the
 router can drop it in the cycle of a presentation. Its path inside the tile
-has the same budget of 6.8 ns at 76 MHz (6.56 ns at 79 MHz) for the buffer
-tree and the enable logic.
+has the same budget of 6.8 ns at 76 MHz (6.56 ns at 79 MHz, 5.39 ns at
+95 MHz) for the buffer tree and the enable logic.
 
 All outputs come from flops, and the mesh outputs pass an AND gate with the
 synchronized core reset on the way (section 5). The constraints drive the inputs from a
@@ -263,13 +263,35 @@ ring outputs     setup    +27.643 ns      +28.978 ns      +27.643 ns      +28.97
 ring outputs     hold     +1.196 ns       +0.360 ns       +1.196 ns       +0.360 ns
 ===============  =======  ==============  ==============  ==============  ==============
 
+The 95 MHz grade has a layout of its own, 13 resized and 2 moved cells away
+from the base's. Its port slacks in the same read-back of its views
+(Record 14) are given below.
+
+===============  =======  ==============  ==============
+Ports            Check    95 MHz, ss      95 MHz, ff
+===============  =======  ==============  ==============
+west inputs      setup    +1.754 ns       +4.316 ns
+west inputs      hold     +0.580 ns       +0.114 ns
+east inputs      setup    +0.478 ns       +3.924 ns
+east inputs      hold     +0.772 ns       +0.193 ns
+west outputs     setup    +0.924 ns       +3.863 ns
+west outputs     hold     +1.545 ns       +0.479 ns
+east outputs     setup    +1.711 ns       +4.153 ns
+east outputs     hold     +1.141 ns       +0.356 ns
+ring inputs      setup    +22.414 ns      +27.197 ns
+ring inputs      hold     +1.193 ns       +0.354 ns
+ring outputs     setup    +27.644 ns      +28.978 ns
+ring outputs     hold     +1.196 ns       +0.360 ns
+===============  =======  ==============  ==============
+
 7. Scan
 =======
 
 The tile has eight scan chains of mux-D scan flops, stitched in the layout.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains of the frozen
 base are given below, from the scan stage's report of the release run of
-Record 12. The 79 MHz revision keeps every flop and the chain order.
+Record 12. The 79 MHz revision and the 95 MHz grade keep every flop and
+the chain order.
 
 =======  ============  =================================
 Chain    Clock         Flops
@@ -299,10 +321,12 @@ the layout netlist carries the chains. A chip simulation on the RTL sees
 
 The views for the chip come from the routed database of each revision and
 are rebuilt from the sources by the Makefile. ``make views`` builds those
-of the base into ``build/pnr/views``, and ``make signoff-eco`` builds those
-of the 79 MHz revision into ``build/eco/views``. Each view is given below.
-The text views are committed under ``views/base`` and ``views/eco79``, and
-sign-off holds them equal to the views that the build writes again.
+of the base into ``build/pnr/views``, ``make signoff-eco`` builds those of
+the 79 MHz revision into ``build/eco/views``, and ``make signoff-eco95``
+those of the 95 MHz grade into ``build/eco95/views``. Each view is given
+below. The text views are committed under ``views/base``, ``views/eco79``
+and ``views/eco95``, with each ECO's change lists and summary, and sign-off
+holds them equal to the views that the build writes again.
 
 =========  ====================================================  ==========  ==========
 View       Content                                               File        Committed
@@ -352,7 +376,7 @@ model the functional mode only.
 9. Revisions
 ============
 
-The tile is delivered in two revisions, as given below.
+The tile is delivered in two revisions and one speed grade, as given below.
 
 ========  ==================  ===================================  ==========================
 Revision  Core clock          Made by                              For
@@ -361,11 +385,13 @@ Base      76 MHz (13.157 ns)  The whole flow                       First tapeout
 ECO       79 MHz (12.658 ns)  Timing ECO on the routed base        Next stepping, once the
                                                                    mesh router is approved at
                                                                    79 MHz
+Grade     95 MHz (10.526 ns)  Timing ECO on the routed base, 13    A mesh at 95 MHz
+                              resizes and 2 moves
 ========  ==================  ===================================  ==========================
 
-The ECO resizes, adds and moves standard cells only, so both revisions share
+The ECO resizes, adds and moves standard cells only, so all three share
 the outline, the pins, the supply straps, the macro placement and the clock
-tree. Each revision has a GDS, netlist, SPEF and Liberty views of its own,
-and the ECO revision is constrained with ``CLK_PERIOD`` at 12.658 ns and the
-79 MHz budgets of section 6. The rules of the ECO are given in the
-Specification, section 12.
+tree. Each has a GDS, netlist, SPEF and Liberty views of its own. The ECO
+revision is constrained with ``CLK_PERIOD`` at 12.658 ns and the 79 MHz
+budgets of section 6, the grade at 10.526 ns and the 95 MHz budgets. The
+rules of the ECO are given in the Specification, section 12.

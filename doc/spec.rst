@@ -41,17 +41,20 @@ Sustained rate  At least 2.5 updates per cycle on uniform random fanout
 Sweep           At most 279 cycles from the barrier's west handshake to its
                 east handshake (270 measured, Record 4)
 Spike latency   9 edges from accumulator read to ``east_valid``
-Core clock      76 MHz base, 79 MHz after ECO, at ss, 1.60 V, 100 C
+Core clock      76 MHz base, 79 MHz after ECO, 95 MHz speed grade by ECO,
+                at ss, 1.60 V, 100 C
 Ring clock      20 MHz, asynchronous to the core clock
 Size            23,839 cells after synthesis, 31,274 after placement and
                 43,448 routed at depth 24 (Record 8), 9 SRAM macros, core
                 2.888 x 2.056 mm (Record 8)
 ==============  ============================================================
 
-Two revisions are delivered. The 76 MHz revision goes to the first tapeout.
-The 79 MHz revision is made from its routed database by a timing ECO alone
-(section 12) and goes to the next stepping, once the mesh router is approved
-at that rate.
+Two revisions and one speed grade are delivered. The 76 MHz revision goes to
+the first tapeout. The 79 MHz revision is made from its routed database by a
+timing ECO alone (section 12) and goes to the next stepping, once the mesh
+router is approved at that rate. The 95 MHz speed grade is made from the same
+routed database by the ECO stage alone (section 12.1), for a mesh at that
+rate.
 
 Measured figures come from the run records and name the record that measured
 them (Record N). The kit gives the SRAM macros a typical timing view only,
@@ -66,13 +69,13 @@ The tile has two clock domains. The core domain runs on ``clk`` and holds
 the whole datapath. The ring domain runs on ``ring_clk`` and holds only the
 ring stage. The clock periods of each mode are given below.
 
-========  ==========  =================  ================  ===========
-Clock     Mode        Base (ns)          ECO (ns)          Source
-========  ==========  =================  ================  ===========
-clk       functional  13.157 (76 MHz)    12.658 (79 MHz)   north pin
-ring_clk  functional  50.0 (20 MHz)      50.0              north pin
-both      scan shift  40.0 (25 MHz)      40.0              north pins
-========  ==========  =================  ================  ===========
+========  ==========  =================  ================  ================  ===========
+Clock     Mode        Base (ns)          ECO (ns)          Grade (ns)        Source
+========  ==========  =================  ================  ================  ===========
+clk       functional  13.157 (76 MHz)    12.658 (79 MHz)   10.526 (95 MHz)   north pin
+ring_clk  functional  50.0 (20 MHz)      50.0              50.0              north pin
+both      scan shift  40.0 (25 MHz)      40.0              40.0              north pins
+========  ==========  =================  ================  ================  ===========
 
 The setup uncertainty is 0.4 ns and the hold uncertainty 50 ps for both
 clocks in both modes. The two clocks are asynchronous. The only signals that
@@ -80,7 +83,10 @@ cross between them are the request and acknowledge of the configuration
 handshake and the core's ``core_alive`` flag, each through a two-flop
 synchronizer, and the command and response words, which are held stable while
 they are sampled. The crossing paths are bounded by a maximum delay of
-12.658 ns.
+12.658 ns in every configuration. At the grade's 10.526 ns that is more than
+one core cycle, and still safe: the core takes a command word only after its
+request has passed the two-flop synchronizer, two core cycles (21.05 ns)
+after the word is launched.
 
 Each domain has its own reset. ``rst_n`` and ``ring_rst_n`` are active low
 and pass through a two-flop synchronizer on the domain's clock, so a domain
@@ -958,7 +964,9 @@ the base, and its scripts stay as they are, so the base can always be
 rebuilt. The ECO obeys the following rules.
 
 * It resizes, adds and moves standard cells only.
-* It touches at most 4% of the base's instances.
+* It makes at most 4% of the base's instances in changes, all kinds
+  together: the base counts 42,746 instances other than tap, fill and decap
+  cells, with the nine macros, in its routed database, so 1,709 changes.
 * It adds no flop and changes no clock buffer.
 * Its netlist is proved equivalent to the frozen RTL.
 
@@ -973,8 +981,29 @@ The ECO stage (``make pnr-eco``) starts from the routed base and times it
 at 12.658 ns on the sign-off extraction in both modes. A round repairs
 only what fails, by sizing, buffering and moving standard cells with the
 flops, macros, pins and clock network kept, and stops when the changes
-since the base would pass 4% of the base's instances (90,489, all but fill
-and decap, so 3,619), add a flop or touch the clock network. On the frozen
-base nothing fails at 12.658 ns (setup +1.650 ns at ss, hold +0.074 ns at
-ff), so the first round changes nothing and the revision's layout is the
-base's (Record 10).
+since the base would pass 1,709, add a flop or touch the clock network.
+Setup is repaired to a margin of 0.05 ns on the stage's extraction. On the
+frozen base nothing fails at 12.658 ns (setup +1.650 ns at ss, hold
++0.074 ns at ff), so the first round changes nothing and the revision's
+layout is the base's (Record 10).
+
+12.1 95 MHz speed grade
+-----------------------
+
+The grade is made by the same stage at 10.526 ns (``make pnr-eco95``), with
+the same rules, constraints and derates: mesh port budgets at 45% of the
+period (4.737 ns), the ring at 50 ns and scan shift at 40 ns. It has a
+sign-off configuration of its own with a goal on each kind of change and
+on their sum at 1,709, a ``[frozen]`` table against the base's DEF, and
+views of its own. Each round's DEF is timed by sign-off before it counts.
+After the ECO, the grade's and the base's layouts are routed globally again
+with the base's layer adjustments and their gcell edges are compared in the
+area below ``synapse_ram1`` and a ring of three gcells around it; an edge
+with more overflow than the base's fails. The reset timing check is run on
+the grade's database.
+
+On the frozen base at 10.526 ns only the accumulator read-modify-write loop
+of the banks fails (sign-off: 7 endpoints of ``u_bank3``, worst -0.129 ns).
+One round of 13 resizes and 2 moves meets it (sign-off: setup +0.240 ns,
+hold +0.048 ns), and the congestion comparison fails on one edge by one
+track (Record 14).

@@ -176,3 +176,13 @@ yet committed names the commit that first held them.
      - 0
      - 42,737 cells
      - Record 13
+   * - 14
+     - ``58b583e``, ``7328cc5``
+     - the 95 MHz grade by ECO, its record run, and the release runs of release 1.2, all three configurations
+     - +0.24 at 10.526 ns (-0.13 before the ECO); +1.92; +1.65 at 12.658 ns
+     - 0 (-0.65 before the ECO)
+     - +0.05
+     - 1 edge one track over the base's below ``synapse_ram1``
+     - 0
+     - 42,737 cells, 15 changes
+     - Record 14
