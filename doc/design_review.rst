@@ -353,9 +353,9 @@ names the test or run that covers it.
      - Covered by
    * - R26
      - The stage's extraction and sign-off's read the same layout
-       differently (on the base at 13.157 ns the stage read up to 40 ps
-       kinder), so a round that the stage finds met at zero slack can fail
-       at sign-off.
+       differently (on the base at 13.157 ns the stage read setup
+       +1.925 ns and sign-off +1.921 ns, Record 13), so a round
+       that the stage finds met at zero slack can fail at sign-off.
      - High
      - Fixed. Repair aims at a setup margin of 0.05 ns on the stage's
        extraction, a round counts as met only at that margin, and each

@@ -46,12 +46,13 @@ DEF rebuilt from it is byte-identical to the frozen base's.
 
 Two timers read the base's routed layout at 10.526 ns with the SRAM corner
 views. Sign-off's timing check (its own extraction; ``--only timing``,
-``--out build/eco95/signoff_base``) found one failing item:
+``--out build/eco95/signoff_base``) found one failing item::
 
     fail setup/func/ss_100C_1v60: -0.12854 ns, u_integrate.u_bank3.add_from_memory
     to u_integrate.u_bank3.sum[28]; 7 of 24225 endpoints miss, by 0.6498 ns in all
 
-All seven endpoints are ``u_bank3.sum[25]`` to ``sum[30]`` and ``sum[28]``.
+All seven endpoints are ``u_bank3.sum[22]``, ``sum[24]`` to ``sum[28]`` and
+``sum[30]``, from ``u_bank3.add_from_memory`` (the sign-off run's timing table).
 Hold is met (+0.048 ns at ff), and shift mode and the fast corner have no
 failing endpoint. The flow's own extraction with the sign-off rules
 (``make sram-paths SRAM_PATHS_PERIOD=10.526``) reads the same loop worse,
@@ -99,26 +100,26 @@ Attempt 1, round 1 (``make pnr-eco95``): no slew or capacitance limit was
 broken, so repair_design did not run, and setup repair to the 0.05 ns
 margin sized cells on the loop.
 
-=====  ===========  ======  ===============================================  ====================
-Kind   Cells        Nets    Path class and end                               Cells
-=====  ===========  ======  ===============================================  ====================
-resize 7            --      reg_to_reg, ``u_bank3.sum[28]`` (loop)           ``_21928_``,
-                                                                             ``_21941_``,
-                                                                             ``_21974_``,
-                                                                             ``_21997_``,
-                                                                             ``rebuffer9484``,
-                                                                             ``rebuffer20768``,
-                                                                             ``rebuffer24248``
-resize 5            --      reg_to_reg, ``u_bank0.sum[26]`` (loop)           ``_22494_``,
-                                                                             ``_22530_``,
-                                                                             ``_22544_``,
-                                                                             ``_22549_``,
-                                                                             ``load_slew3109``
-resize 1            --      reg_to_reg, ``u_scatter.g_queue[2]``             ``rebuffer14935``
-                            ``lane_offset[6]`` (crossbar, inside the margin)
-move   2            --      legalization of ``_22544_`` and
-                            ``rebuffer24248`` after their resize
-=====  ===========  ======  ===============================================  ====================
+======  =====  ==================================================  =====================
+Kind    Cells  Path class and end                                  Cells
+======  =====  ==================================================  =====================
+resize  7      reg_to_reg, ``u_bank3.sum[28]`` (loop)              ``_21928_``,
+                                                                   ``_21941_``,
+                                                                   ``_21974_``,
+                                                                   ``_21997_``,
+                                                                   ``rebuffer9484``,
+                                                                   ``rebuffer20768``,
+                                                                   ``rebuffer24248``
+resize  5      reg_to_reg, ``u_bank0.sum[26]`` (loop)              ``_22494_``,
+                                                                   ``_22530_``,
+                                                                   ``_22544_``,
+                                                                   ``_22549_``,
+                                                                   ``load_slew3109``
+resize  1      reg_to_reg, ``u_scatter.g_queue[2]``                ``rebuffer14935``
+               ``lane_offset[6]`` (crossbar, inside the margin)
+move    2      legalization after the resize                       ``_22544_``,
+                                                                   ``rebuffer24248``
+======  =====  ==================================================  =====================
 
 The round made 15 changes (13 cells resized, 2 of them moved by one row; no
 cell added or removed), 0.04% of the base's instances or 0.9% of the limit,
@@ -164,7 +165,7 @@ edges. The route is the same at 4 and 8 threads and run to run (two runs
 of the base compared equal). The comparison fails where an edge has more
 overflow (demand over capacity) than the base's.
 
-It fails on the grade, on one edge:
+It fails on the grade, on one edge::
 
     edges: 715 in the base, 715 in the layout, 715 in both
     demand: higher than the base's on 146 edges, lower on 131
@@ -272,3 +273,80 @@ Frozen check                          0 added, 0 removed, 13 resized, 2 moved,
 The SRAM path slacks are read from the sign-off run's timing tables by the
 SRAM pins, as in Record 13. The macros' power rests on their Liberty and
 the limits' 8 mW a macro, and is an estimate, as the run notes.
+
+8. Release runs of release 1.2
+==============================
+
+The release commit is ``7328cc5``, the commit of the grade's figures. Three
+clean checkouts of it, each with ``build/`` empty, ran ``make signoff``,
+``make signoff-eco`` and ``make signoff-eco95`` with
+``SIGNOFF_FLAGS=--release`` side by side from 21:42, the three parts of
+``make signoff-all``. Each rebuilt its configuration from the sources, and
+the base's DEF came out byte-identical to the frozen base's in all three.
+
+* The revision's run took 64 minutes and ended as in release 1.1, on its
+  two ``tool:`` items alone (the release bars leave nothing open)::
+
+      SIGNOFF FAIL neuro_tile_eco79 (not signed off): 30 passed; failed: frozen, goals; not applicable: levels, faults
+
+  Its goals failed on the four ``cells_*`` figures and their sum
+  ``cells_changed``, which the frozen check does not give on an unchanged
+  layout. Its record check passed 17 of 17, and all 15 of its figures
+  equal ``runs/signoff.csv``, which holds release 1.1's.
+* The grade's run took 66 minutes. Its congestion comparison failed as in
+  section 4, the sign-off run went on, and the target failed after it::
+
+      SIGNOFF PASS neuro_tile_eco95: 32 passed; not applicable: levels, faults
+
+  Its record check passed 18 of 18, its 16 figures equal those of its
+  record run, and its DEF is byte-identical to that of the record run.
+* The base's first run took 60 minutes and failed: sign-off's routing
+  check stopped on one of its tiles, "openroad exited with -9", and the
+  machine's kernel log holds an out-of-memory kill of that process (8.2 GB)
+  at that time, with three sign-off runs on the machine. All its other 30
+  checks passed. The run was made again alone on a new clean checkout of
+  the same commit.
+
+  The second run took 61 minutes, alone, and passed every check, its
+  routing check among them (5 of 5)::
+
+      SIGNOFF PASS neuro_tile: 31 passed; not applicable: frozen, levels, faults
+
+  Its record check passed 17 of 17, all 15 of its figures equal
+  ``runs/signoff.csv`` (release 1.1's), and its SRAM paths are those of
+  release 1.1: setup from an SRAM output at ss +3.009 ns, hold into an SRAM
+  input at ff +0.205 ns.
+
+The base's and the revision's figures are therefore those of release 1.1
+(Record 13), and their layouts are unchanged. CI (``.ci/run``) passed 14
+steps in about 7 minutes on a clean checkout of ``ed9878a``, whose sources
+are those of ``7328cc5``.
+
+9. Summary
+==========
+
+=================================  ===================================  ===================================
+Item                               Before the ECO (frozen base)         After round 1 (the grade)
+=================================  ===================================  ===================================
+Failing endpoints, sign-off        7 (``u_bank3.sum``), TNS -0.650 ns   0
+Worst setup at ss, sign-off        -0.129 ns, ``u_bank3`` loop          +0.240 ns, ``u_bank3`` loop
+Failing endpoints, stage           16 (15 ``u_bank3``, 1 ``u_bank0``),  0
+                                   TNS -3.347 ns
+Worst setup at ss, stage           -0.340 ns                            +0.092 ns
+Hold at ff, sign-off               +0.048 ns                            +0.048 ns
+Changes                            --                                   13 resized, 2 moved (15 of 1,709)
+Frozen check                       --                                   0 added, 0 removed, 13 resized,
+                                                                        2 moved, 42 nets (as the list)
+=================================  ===================================  ===================================
+
+The stage's comment on its margin repeats the grade's terms, that the
+stage reads the base up to 40 ps kinder than sign-off. What was measured
+is 4 ps kinder at 13.157 ns (+1.925 against +1.921 ns, Record 13) and, on
+the failing loop at 10.526 ns, 211 ps harsher (-0.340 against -0.129 ns).
+
+The three verdict lines of release 1.2, from the release runs on
+``7328cc5``::
+
+    SIGNOFF PASS neuro_tile: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF FAIL neuro_tile_eco79 (not signed off): 30 passed; failed: frozen, goals; not applicable: levels, faults
+    SIGNOFF PASS neuro_tile_eco95: 32 passed; not applicable: levels, faults
