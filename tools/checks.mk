@@ -45,7 +45,8 @@ SRAM_MODELS    := $(foreach macro,$(SRAM_MACROS),$(CHECKS_DIR)/models/$(macro).v
 ALL_MODELS     := $(CELL_MODELS) $(SRAM_MODELS)
 
 CHECK_SIM       = timeout $(CHECK_TIMEOUT) poppy sim --threads $(THREADS) --build-threads $(THREADS) \
-                  --seed $(CHECK_SEED) --timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1
+                  --seed $(CHECK_SEED) --timescale 1ns/1ps -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1 \
+                  $(addprefix -D,$(RTL_DEFINES))
 
 # The SRAM models print every access unless VERBOSE is 0
 $(CHECKS_DIR)/models/%.v: $(SRAM_KIT)/verilog/%.v

@@ -56,7 +56,14 @@ define pnr_stage
 	    || { echo "$(2): a constraint matches nothing"; exit 1; }
 endef
 
-PNR_SETTINGS = $(PNR_THREADS) $(shell laypnr --version)
+# A derivative repairs at its own period and times the SRAMs on their
+# corner views, and its stamps say so
+PNR_SRAM_TIMING   ?= typical
+PNR_REPAIR_PERIOD ?=
+PNR_RESET_TREE_BOUND ?=
+export PNR_REPAIR_PERIOD PNR_RESET_TREE_BOUND
+
+PNR_SETTINGS = $(PNR_THREADS) $(shell laypnr --version)$(if $(PNR_REPAIR_PERIOD), period $(PNR_REPAIR_PERIOD))$(if $(PNR_RESET_TREE_BOUND), reset bound $(PNR_RESET_TREE_BOUND))$(if $(filter-out typical,$(PNR_SRAM_TIMING)), sram views $(PNR_SRAM_TIMING))
 
 PNR_FLOORPLAN_INPUTS := $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.txt $(PNR_NETLIST)
 PNR_PDN_INPUTS       := $(PNR_COMMON) flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
@@ -89,7 +96,7 @@ $(PNR_DIR)/stamps/7_fix: $(PNR_FIX_INPUTS) FORCE
 
 # The stages of the frozen base time the SRAMs on their typical view
 BASE_STAGES := $(foreach stage,1_floorplan 2_pdn 3_place 4_scan 5_cts 6_route 7_fix,$(PNR_DIR)/$(stage).odb)
-$(BASE_STAGES): export PNR_SRAM_TIMING = typical
+$(BASE_STAGES): export PNR_SRAM_TIMING := $(PNR_SRAM_TIMING)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/1_floorplan
 	$(call pnr_stage,floorplan,1_floorplan)
@@ -218,6 +225,7 @@ RESET_TIMING_DB     ?= $(PNR_DIR)/$(RESET_TIMING_STAGE).odb
 RESET_TIMING_SPEF   ?= $(if $(filter 4_scan,$(RESET_TIMING_STAGE)),,$(foreach corner,slow fast,$(PNR_DIR)/$(RESET_TIMING_STAGE)_$(corner).spef))
 RESET_TIMING_PERIOD ?=
 RESET_TIMING_HOLD_UNCERTAINTY ?=
+RESET_TIMING_GATES  ?= 0
 RESET_TIMING_LOG    ?= $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAGE).log
 RESET_TIMING_LIMIT  := 1800
 
@@ -232,7 +240,7 @@ check-reset-timing:
 	@start=$$(date +%s); \
 	RESET_TIMING_DB=$(RESET_TIMING_DB) RESET_TIMING_SPEF="$(RESET_TIMING_SPEF)" \
 	    RESET_TIMING_PERIOD=$(RESET_TIMING_PERIOD) RESET_TIMING_HOLD_UNCERTAINTY=$(RESET_TIMING_HOLD_UNCERTAINTY) \
-	    timeout $(RESET_TIMING_LIMIT) \
+	    RESET_TIMING_GATES=$(RESET_TIMING_GATES) timeout $(RESET_TIMING_LIMIT) \
 	    laypnr -no_init -threads $(PNR_THREADS) -exit scripts/check_reset_timing.tcl > $(RESET_TIMING_LOG) 2>&1; \
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \

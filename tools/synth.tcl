@@ -60,6 +60,10 @@ if {[info exists ::env(SYNTH_KEEP)]} {
     set_keep_hierarchy {*}$::env(SYNTH_KEEP)
 }
 
+# Defines of a derivative, none for the base
+foreach name $::env(SYNTH_DEFINES) {
+    read_rtl -define $name
+}
 read_rtl -top neuro_tile {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -28,6 +28,10 @@ SYNTH_PERIOD   ?= 12.658
 REPORT_PERIODS ?= 13.157 12.658
 THREADS        ?= 4
 
+# Defines of a derivative, for synthesis, the equivalence reference and
+# the simulations. The base and the ECO targets pass none.
+RTL_DEFINES    ?=
+
 SYNTH_DIR      ?= build/synth
 VIEWS_DIR      := $(SYNTH_DIR)/views
 UNITS_DIR      := $(SYNTH_DIR)/units
@@ -122,12 +126,12 @@ SYNTH_INPUTS   := $(RTL) $(SYNTH_SDC) tools/synth.tcl $(ALL_LIBERTY) $(TECH_LEF)
 # Settings that synth.tcl reads from the environment
 SYNTH_SETTINGS  = SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY="$(ALL_LIBERTY)" \
                   SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" SYNTH_RTL="$(RTL)" \
-                  SYNTH_SDC=$(SYNTH_SDC) CLK_PERIOD=$(SYNTH_PERIOD)
+                  SYNTH_SDC=$(SYNTH_SDC) CLK_PERIOD=$(SYNTH_PERIOD) SYNTH_DEFINES="$(RTL_DEFINES)"
 
 synth: $(SYNTH_DIR)/neuro_tile.v $(SRAM_LEF)
 
 $(SYNTH_DIR)/inputs.stamp: $(SYNTH_INPUTS) FORCE
-	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_PERIOD) $(REPORT_PERIODS) $(THREADS) $(shell gatesyn --version))
+	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_PERIOD) $(REPORT_PERIODS) $(THREADS) $(shell gatesyn --version)$(if $(RTL_DEFINES), defines $(RTL_DEFINES)))
 
 $(SYNTH_DIR)/neuro_tile.v: $(SYNTH_DIR)/inputs.stamp
 	@test -n "$(RTL)" || { echo "synthesis: no rtl/*.v"; exit 1; }
@@ -164,11 +168,11 @@ REFERENCE_INPUTS := $(RTL) $(ALL_LIBERTY)
 reference: $(REFERENCE_DIR)/neuro_tile.ref.v
 
 $(REFERENCE_DIR)/inputs.stamp: $(REFERENCE_INPUTS) FORCE
-	$(call write_stamp,$(REFERENCE_INPUTS),$(shell gatesyn --version))
+	$(call write_stamp,$(REFERENCE_INPUTS),$(shell gatesyn --version)$(if $(RTL_DEFINES), defines $(RTL_DEFINES)))
 
 $(REFERENCE_DIR)/neuro_tile.ref.v: $(REFERENCE_DIR)/inputs.stamp
 	gatesyn ref --top neuro_tile $(foreach file,$(ALL_LIBERTY),--lib $(file)) \
-	    --remove-port scan_out --threads $(THREADS) \
+	    --remove-port scan_out --threads $(THREADS) $(addprefix -D ,$(RTL_DEFINES)) \
 	    --findings $(REFERENCE_DIR)/findings.txt -o $@ $(RTL) \
 	    > $(REFERENCE_DIR)/reference.log 2>&1 \
 	    || { tail -n 30 $(REFERENCE_DIR)/reference.log; exit 1; }
