@@ -5,6 +5,7 @@
 include tools/tools.mk
 include tools/pnr.mk
 include tools/checks.mk
+include tools/window.mk
 
 SIGNOFF_CONFIG := signoff/neuro_tile.toml
 
@@ -41,10 +42,12 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 # narrower core that must miss the starting utilization, the shift
 # simulation of every chain, the four-state reset simulation of the
 # RTL and the synthesized netlist, the timing of the core reset's
-# assertion to the SRAM selects, and two tiles in series on the ring.
+# assertion to the SRAM selects, two tiles in series on the ring, the
+# workload's spike window, and for the low-power derivative its
+# function checks, synthesis and netlist equivalence.
 ci: function pnr check-floorplan-fails check-utilization-fails placed-equiv pnr-early \
     scan-shift scan-shift-fails reset-x reset-x-fails check-reset-timing check-reset-timing-fails \
-    ring-pair ring-pair-fails
+    ring-pair ring-pair-fails workload-window workload-window-fails function-lp synth-lp equiv-lp
 	@echo "ci: $(words $^) passed, 0 failed"
 
 test: ci
@@ -116,6 +119,61 @@ views-eco95-commit: pnr-eco95
 	$(MAKE) views-commit $(ECO95_VIEWS)
 	cp $(ECO95_DIR)/reports/round_*_changes.tsv $(ECO95_DIR)/reports/eco_summary.rpt views/eco95/
 
-# The base, the revision and the grade from the sources, each with its
-# whole sign-off
-signoff-all: signoff signoff-eco signoff-eco95
+# The low-power derivative: the same RTL with the SRAM port clocks
+# gated, in its own build folders from synthesis to GDS, closed at
+# 12.658 ns on the corner views of the SRAMs
+LP_PERIOD   := 12.658
+LP_DIR      := build/lp
+LP_DEFINES  := NT_SRAM_CLOCK_GATING
+LP_SETTINGS := RTL_DEFINES=$(LP_DEFINES) SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_DIR)/pnr \
+               EQUIV_DIR=$(LP_DIR)/eqcheck CHECKS_DIR=$(LP_DIR)/checks PNR_GDS=build/neuro_tile_lp.gds \
+               PNR_NETLIST=$(LP_DIR)/synth/neuro_tile.v PNR_SDC=$(LP_DIR)/synth/neuro_tile.sdc \
+               PNR_SRAM_VIEWS=$(LP_DIR)/synth/views PNR_SRAM_TIMING=corner PNR_REPAIR_PERIOD=$(LP_PERIOD) \
+               PNR_RESET_TREE_BOUND=8.5
+LP_VIEWS    := HANDOFF_PERIOD=$(LP_PERIOD) HANDOFF_COMMIT_DIR=views/lp
+LP_CONFIG   := signoff/neuro_tile_lp.toml
+
+.PHONY: pnr-lp synth-lp equiv-lp function-lp signoff-lp views-lp-commit sram-signoff-views power-eco79-window
+
+sram-signoff-views: $(SRAM_SIGNOFF_VIEWS)
+
+pnr-lp:
+	$(MAKE) pnr-gds check-floorplan sram-signoff-views $(LP_SETTINGS)
+
+synth-lp:
+	$(MAKE) synth $(LP_SETTINGS)
+
+# The synthesized netlist of the derivative against its RTL
+equiv-lp:
+	$(MAKE) equiv EQUIV_NETLIST=$(LP_DIR)/synth/neuro_tile.v $(LP_SETTINGS)
+
+function-lp:
+	signoff run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function_lp
+
+# The derivative from the sources: every stage to GDS, the equivalence
+# of its routed netlist with the RTL, the shift simulation of every
+# chain, the four-state reset simulation, the reset timing with the 18
+# gate enables among its endpoints, two tiles on the ring, the views
+# and their read-back, then the whole sign-off run
+signoff-lp: pnr-lp
+	$(MAKE) equiv EQUIV_NETLIST=$(LP_DIR)/pnr/7_fix.v $(LP_SETTINGS)
+	$(MAKE) scan-shift SCAN_NETLIST=$(LP_DIR)/pnr/7_fix.v SCAN_REPORT=$(LP_DIR)/pnr/reports/4_scan_chains.rpt $(LP_SETTINGS)
+	$(MAKE) reset-x $(LP_SETTINGS)
+	$(MAKE) check-reset-timing RESET_TIMING_STAGE=7_fix RESET_TIMING_PERIOD=$(LP_PERIOD) RESET_TIMING_GATES=18 $(LP_SETTINGS)
+	$(MAKE) ring-pair $(LP_SETTINGS)
+	$(MAKE) views check-views $(LP_VIEWS) $(LP_SETTINGS)
+	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS)
+
+# Power of the 79 MHz revision over the spike window and over the whole
+# run, each with its own output folder, for the derivative's goal
+power-eco79-window:
+	signoff run signoff/neuro_tile_eco79_window.toml --only power --out build/measure/eco79_window
+	signoff run $(ECO_SIGNOFF_CONFIG) --only power --out build/measure/eco79_run
+
+views-lp-commit:
+	$(MAKE) views-commit $(LP_VIEWS) $(LP_SETTINGS)
+
+# The four configurations from the sources, each with its whole
+# sign-off, one after another. Three sign-off runs side by side have
+# run out of memory, so runs made by hand go at most two at a time.
+signoff-all: signoff signoff-eco signoff-eco95 signoff-lp

@@ -1007,3 +1007,46 @@ of the banks fails (sign-off: 7 endpoints of ``u_bank3``, worst -0.129 ns).
 One round of 13 resizes and 2 moves meets it (sign-off: setup +0.240 ns,
 hold +0.048 ns), and the congestion comparison fails on one edge by one
 track (Record 14).
+
+13. Low-power derivative
+========================
+
+The derivative ``neuro_tile_lp`` is built from the same RTL with the define
+``NT_SRAM_CLOCK_GATING`` for a later stepping. It keeps the base's outline,
+pins, pin order, floorplan, macro placement and power grid, and is closed at
+12.658 ns (79 MHz), which also covers 76 MHz since every budget scales with
+the period. Its ports and their behaviour are the base's.
+
+13.1 SRAM port clocks
+---------------------
+
+Each of the 18 SRAM ports takes its clock from its own clock gate
+(``nt_clock_gate``, the kit's ``sdlclkp``) in the wrapper. The gate's enable
+is the port's select, the term that drives ``csb``: the port enable of the
+caller and the synchronized core reset. Its test enable is tied low. A port
+clock therefore rises only at edges where the port is selected, and a port
+that is not selected keeps its last read data, which no logic reads. In
+shift mode the gates follow the selects, as the base's SRAM clocks run in
+shift. Each wrapper holds an assertion that fails where a port clock rises
+at an edge where the port is not selected. Without the define the wrappers
+elaborate as the base's, and the base's netlist does not change.
+
+13.2 Layout
+-----------
+
+The derivative has build folders of its own (``make pnr-lp``) and times the
+SRAMs on their slow and fast views in every stage. Each gate is placed just
+outside the halo of its macro, across from the clock pin that it drives.
+The gates leave the clock tree while it is built, so that the tree
+builder balances the flops alone. Each gate's clock pin is then joined to
+the net of the register tree whose arrival, with the gate's own delay
+(about 0.35 ns at the slow corner), comes nearest the flops' mean arrival,
+where a tap 100 um away counts as 10 ps off that mean. Only nets that
+``clk`` reaches through buffers alone are taps, so no SRAM port is clocked
+behind another gate. The fix stage reports each SRAM clock pin's arrival
+against the flops' mean.
+
+Power is judged over the workload's spike window, from the first spike
+packet taken on the west port to the last barrier sent east, because the
+load over the ring before it, about 94% of the run, selects hardly any
+SRAM port (Record 15).

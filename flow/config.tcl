@@ -86,6 +86,11 @@ set dont_use {
 # periods.
 set repair_period  13.157
 set report_periods {13.157 12.658}
+
+# A derivative closed at another period is repaired at it
+if {[info exists ::env(PNR_REPAIR_PERIOD)] && $::env(PNR_REPAIR_PERIOD) ne ""} {
+    set repair_period $::env(PNR_REPAIR_PERIOD)
+}
 set tile_mode      func
 
 # ==================================================================
@@ -223,6 +228,13 @@ set clock_buffers {
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew    0.15
 
+# SRAM port clock gates of a derivative are joined to the built tree.
+# A gate and its short net to the SRAM pin take about 0.35 ns at the
+# slow corner. A tap 100 um away counts as 10 ps off the mean.
+set gate_delay_estimate 0.35
+set tap_wire_cost       0.0001
+set tap_trials          10
+
 # Rows between the core's north edge and each clock's root buffer
 set root_buffer_depth 2
 
@@ -266,6 +278,12 @@ set reset_gate_inverter sky130_fd_sc_hd__inv_4
 # Latest arrival at a reset load from its synchronizer's clock pin at
 # the slow corner on placement estimates, 6.65 ns when first built.
 set reset_tree_bound  7.5
+
+# The derivative's placement gave its first tree 7.61 ns, with 4.93 ns
+# of recovery slack at 12.658 ns, so its bound is 8.5 ns.
+if {[info exists ::env(PNR_RESET_TREE_BOUND)] && $::env(PNR_RESET_TREE_BOUND) ne ""} {
+    set reset_tree_bound $::env(PNR_RESET_TREE_BOUND)
+}
 
 # ==================================================================
 # Routing

@@ -91,6 +91,7 @@ foreach inst $macros {
 # away, because the taps under them fail the placement check.
 estimate_parasitics -placement
 list_new_cells 5_placement {global_placement -timing_driven -incremental -density $place_density}
+place_sram_clock_gates
 detailed_placement
 foreach cap $caps {
     odb::dbBlockage_destroy $cap
@@ -108,6 +109,13 @@ list_new_cells 5_setup_early {repair_timing -setup -skip_pin_swap}
 # with the flops. Options that only the tool in use takes, such as the
 # skew bound, come from its hook.
 source tools/hooks/cts_options.tcl
+
+# The SRAM port clock gates leave the tree until it is built, and are
+# then joined to it where their SRAM pins meet the flops' mean
+foreach {gate sram_pin} [sram_clock_gates] {
+    [$gate findITerm CLK] disconnect
+}
+
 list_new_cells 5_clock_tree {
     clock_tree_synthesis \
         -buf_list $clock_buffers \
@@ -169,6 +177,84 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 foreach {name pattern} $reset_trees {
     check_reset_tree $name $pattern
+}
+
+# ==================================================================
+# SRAM port clock gates
+# ==================================================================
+
+# Each gate's clock pin is joined to the tree net whose arrival, with
+# the gate's own delay, comes nearest the flops' mean at the slow
+# corner. Distance to the net counts as tap_wire_cost per um, so that a
+# near net wins among equals. The best few are tried in turn.
+set gates [sram_clock_gates]
+if {[llength $gates] > 0} {
+    set times {}
+    foreach pin [register_clock_pins clk] {
+        lappend times [clock_arrival clk $pin slow]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock gates: flop mean %.3f ns at the slow corner" $mean]
+
+    # Pins of the buffers that clk reaches through buffers alone, so
+    # that no tap lies behind another clock gate
+    set buffers {}
+    foreach inst [$block getInsts] {
+        if {![string match *__clkbuf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set driver $inst
+        set port   ""
+        while {$driver ne ""} {
+            set net    [[$driver findITerm A] getNet]
+            set driver ""
+            foreach bterm [$net getBTerms] {
+                set port [$bterm getName]
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [string match *__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+                    set driver [$iterm getInst]
+                }
+            }
+        }
+        if {$port eq "clk"} {
+            lassign [$inst getLocation] x y
+            foreach pin {A X} {
+                lappend buffers [list $x $y [clock_arrival clk [get_pins [$inst getName]/$pin] slow] \
+                    [[$inst findITerm $pin] getNet]]
+            }
+        }
+    }
+
+    set gate_delay $gate_delay_estimate
+    foreach {gate sram_pin} $gates {
+        set gate_clock [$gate findITerm CLK]
+        set sram_name  [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]
+        lassign [$gate getLocation] gate_x gate_y
+        set taps {}
+        foreach buffer_pin $buffers {
+            lassign $buffer_pin x y arrival net
+            set cost [expr {[microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]] * $tap_wire_cost}]
+            lappend taps [list [expr {abs($arrival + $gate_delay - $mean) + $cost}] $net $cost]
+        }
+        set best ""
+        foreach tap [lrange [lsort -unique -real -index 0 $taps] 0 [expr {$tap_trials - 1}]] {
+            set net [lindex $tap 1]
+            $gate_clock disconnect
+            $gate_clock connect $net
+            estimate_parasitics -placement
+            set offset [expr {[clock_arrival clk [get_pins $sram_name] slow] - $mean}]
+            set score  [expr {abs($offset) + [lindex $tap 2]}]
+            if {$best eq "" || $score < [lindex $best 0]} {
+                set best [list $score $offset $net]
+            }
+        }
+        lassign $best score offset net
+        $gate_clock disconnect
+        $gate_clock connect $net
+        estimate_parasitics -placement
+        puts [format "clock gate %-44s on %-12s %+.3f ns to the flop mean" [$gate getName] [$net getName] $offset]
+    }
 }
 
 list_new_cells 5_design {repair_design -slew_margin $limit_margin -cap_margin $limit_margin -max_wire_length $max_wire_length}

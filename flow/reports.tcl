@@ -12,6 +12,19 @@ proc clock_arrival {clock_name pin corner} {
     return [expr {($early + $late) / 2.0}]
 }
 
+# Clock pins of the flops of a clock, without macros and clock gates
+proc register_clock_pins {clock_name} {
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+        set inst [$pin instance]
+        if {[get_property $inst is_macro] || [string match *sdlclkp* [get_property $inst ref_name]]} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
 # Register latency of each clock at each corner, and the SRAM clock
 # pins against the mean of the registers
 proc report_clock_arrivals {file_name} {
@@ -19,14 +32,7 @@ proc report_clock_arrivals {file_name} {
     puts $report [format "%-10s %-6s %7s %7s %7s %7s" clock corner min mean max spread]
     set sram_rows {}
     foreach clock_name {clk ring_clk} {
-        set pins {}
-        foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
-            set inst [$pin instance]
-            if {[get_property $inst is_macro] || [string match *sdlclkp* [get_property $inst ref_name]]} {
-                continue
-            }
-            lappend pins $pin
-        }
+        set pins [register_clock_pins $clock_name]
         foreach corner {slow fast} {
             set times {}
             foreach pin $pins {

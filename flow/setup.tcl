@@ -179,6 +179,56 @@ proc clock_pin {inst} {
     return ""
 }
 
+# SRAM port clock gates of a derivative, as pairs of the gate and the
+# macro clock pin that it drives. The base has none.
+proc sram_clock_gates {} {
+    set gates {}
+    foreach inst [$::block getInsts] {
+        if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                lappend gates $inst $iterm
+            }
+        }
+    }
+    return $gates
+}
+
+# Each gate goes just outside the halo, across from the clock pin of
+# its macro, and is legalized with the other cells afterwards
+proc place_sram_clock_gates {} {
+    set reach [dbu [expr {$::macro_halo + 1.0}]]
+    foreach {gate pin} [sram_clock_gates] {
+        set box    [[$pin getInst] getBBox]
+        set shape  [$pin getBBox]
+        set master [$gate getMaster]
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        set faces [list \
+            west  [expr {$x - [$box xMin]}] \
+            east  [expr {[$box xMax] - $x}] \
+            south [expr {$y - [$box yMin]}] \
+            north [expr {[$box yMax] - $y}]]
+        set face [lindex [lsort -stride 2 -index 1 -integer $faces] 0]
+        switch $face {
+            west  { set x [expr {[$box xMin] - $reach - [$master getWidth]}] }
+            east  { set x [expr {[$box xMax] + $reach}] }
+            south { set y [expr {[$box yMin] - $reach - [$master getHeight]}] }
+            north { set y [expr {[$box yMax] + $reach}] }
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        puts [format "clock gate %-44s %-5s of %s at %.1f %.1f" [$gate getName] $face \
+            [[$pin getInst] getName] [microns $x] [microns $y]]
+    }
+}
+
 # Every supply pin on the net of its kind, after global_connect
 proc check_supplies {} {
     set missing 0

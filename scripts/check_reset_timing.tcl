@@ -101,6 +101,15 @@ set data_pins    [get_pins -quiet */D]
 
 set mesh_outputs [get_ports -quiet {west_ready east_data* east_valid}]
 
+# SRAM port clock gates of a derivative, whose enables are the selects
+set sram_gates   [get_cells -quiet {*.u_clock_gate0.u_cell *.u_clock_gate1.u_cell}]
+set gate_enables [get_pins -quiet [lmap cell $sram_gates {string cat [get_full_name $cell] /GATE}]]
+set gates_wanted [expr {[info exists ::env(RESET_TIMING_GATES)] && $::env(RESET_TIMING_GATES) ne "" ? $::env(RESET_TIMING_GATES) : 0}]
+if {[llength $gate_enables] != $gates_wanted} {
+    result input "SRAM clock gates" 0 "[llength $gate_enables] gate enables found, want $gates_wanted"
+    finish
+}
+
 set found_all 1
 foreach {name objects} [list "first stage" $first_stage "second stage" $second_stage "SRAM" $srams \
                             "SRAM input" $sram_inputs "mesh output" $mesh_outputs "register D pin" $data_pins] {
@@ -117,7 +126,7 @@ set first_stage_data {}
 foreach cell $first_stage {
     lappend first_stage_data [get_full_name $cell]/D
 }
-set sram_names [lmap pin $sram_inputs {get_full_name $pin}]
+set sram_names [lmap pin [concat $sram_inputs $gate_enables] {get_full_name $pin}]
 set register_cells {}
 foreach cell [all_registers -cells] {
     dict set register_cells [get_full_name $cell] 1
@@ -126,6 +135,7 @@ foreach cell [all_registers -cells] {
 info_line "reset synchronizer" "[llength $first_stage] first stage, [llength $second_stage] second stage flops"
 info_line "SRAMs" "[llength $srams], [llength $sram_inputs] input pins"
 info_line "mesh outputs" "[llength $mesh_outputs]"
+info_line "SRAM clock gates" "[llength $gate_enables] enables"
 
 # ==================================================================
 # (a) Pins reached from rst_n
@@ -201,7 +211,7 @@ proc worst_of {ends} {
     return $worst
 }
 
-set hold_ends [worst_ends [concat $sram_inputs $mesh_outputs] min fast]
+set hold_ends [worst_ends [concat $sram_inputs $gate_enables $mesh_outputs] min fast]
 set worst     [worst_of $hold_ends]
 if {$worst eq ""} {
     result b "hold to SRAM inputs and ports" 0 "no path from the second stage"
@@ -211,6 +221,16 @@ if {$worst eq ""} {
         [format "worst slack %.3f ns at %s, %d pins reached" $slack [get_full_name [get_property $worst endpoint]] \
              [dict size $hold_ends]]
     set worst_paths [dict create b [list min fast [get_property $worst endpoint]]]
+}
+
+# Every SRAM clock gate's enable is a hold endpoint of the reset
+if {[llength $gate_enables] > 0} {
+    set gate_ends [dict filter $hold_ends script {name end} {expr {$name in [lmap pin $gate_enables {get_full_name $pin}]}}]
+    set worst [worst_of $gate_ends]
+    result c "hold to SRAM clock gate enables" \
+        [expr {[dict size $gate_ends] == [llength $gate_enables] && $worst ne "" && [get_property $worst slack] >= 0.0}] \
+        [format "%d of %d enables reached, worst slack %s ns" [dict size $gate_ends] [llength $gate_enables] \
+             [expr {$worst eq "" ? "none" : [format %.3f [get_property $worst slack]]}]]
 }
 
 # ==================================================================
