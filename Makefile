@@ -133,12 +133,17 @@ LP_SETTINGS := RTL_DEFINES=$(LP_DEFINES) SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_
 LP_VIEWS    := HANDOFF_PERIOD=$(LP_PERIOD) HANDOFF_COMMIT_DIR=views/lp
 LP_CONFIG   := signoff/neuro_tile_lp.toml
 
-.PHONY: pnr-lp synth-lp equiv-lp function-lp signoff-lp views-lp-commit sram-signoff-views power-eco79-window
+.PHONY: pnr-lp pnr-lp-image synth-lp equiv-lp function-lp signoff-lp views-lp-commit sram-signoff-views power-eco79-window
 
 sram-signoff-views: $(SRAM_SIGNOFF_VIEWS)
 
 pnr-lp:
 	$(MAKE) pnr-gds check-floorplan sram-signoff-views $(LP_SETTINGS)
+
+# Every make call on the derivative's folders must carry its settings,
+# or the stamps see other settings and the stages run again as the base's
+pnr-lp-image:
+	$(MAKE) pnr-route-image $(LP_SETTINGS)
 
 synth-lp:
 	$(MAKE) synth $(LP_SETTINGS)
