@@ -190,9 +190,9 @@ module reset_x_tb;
   // bound into every instance of the two macros instead, and reports
   // with its path, which is compared with the list above.
   bind sky130_sram_1kbyte_1rw1r_32x256_8 reset_x_sram_probe reset_probe (
-    .clk0 (clk0), .csb0 (csb0), .csb1 (csb1));
+    .csb0 (csb0), .csb1 (csb1));
   bind sky130_sram_2kbyte_1rw1r_32x512_8 reset_x_sram_probe reset_probe (
-    .clk0 (clk0), .csb0 (csb0), .csb1 (csb1));
+    .csb0 (csb0), .csb1 (csb1));
 
   int sram_samples [string];
   int sram_faults  [string];
@@ -290,7 +290,6 @@ endmodule
 // ------------------------------------------------------------------
 
 module reset_x_sram_probe (
-  input wire clk0,
   input wire csb0,
   input wire csb1
 );
@@ -298,7 +297,9 @@ module reset_x_sram_probe (
   initial
     reset_x_tb.sram_probe($sformatf("%m"));
 
-  always @(negedge clk0)
+  // Sampled on the tile's clock, since a gated port clock stops while
+  // its port is not selected, as in reset
+  always @(negedge reset_x_tb.clk)
     if (reset_x_tb.core_reset_held)
       reset_x_tb.sram_sample($sformatf("%m"), csb0, csb1);
 
