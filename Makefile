@@ -133,7 +133,7 @@ LP_SETTINGS := RTL_DEFINES=$(LP_DEFINES) SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_
 LP_VIEWS    := HANDOFF_PERIOD=$(LP_PERIOD) HANDOFF_COMMIT_DIR=views/lp
 LP_CONFIG   := signoff/neuro_tile_lp.toml
 
-.PHONY: pnr-lp pnr-lp-image synth-lp equiv-lp function-lp signoff-lp views-lp-commit sram-signoff-views power-eco79-window
+.PHONY: pnr-lp pnr-lp-image synth-lp equiv-lp function-lp signoff-lp views-lp-commit sram-signoff-views power-eco79-window power-lp-run
 
 sram-signoff-views: $(SRAM_SIGNOFF_VIEWS)
 
@@ -174,6 +174,11 @@ signoff-lp: pnr-lp
 power-eco79-window:
 	signoff run signoff/neuro_tile_eco79_window.toml --only power --out build/measure/eco79_window
 	signoff run $(ECO_SIGNOFF_CONFIG) --only power --out build/measure/eco79_run
+
+# Power of the derivative over the whole run, beside the window of its
+# sign-off
+power-lp-run:
+	signoff run signoff/neuro_tile_lp_run.toml --only power --out build/measure/lp_run
 
 views-lp-commit:
 	$(MAKE) views-commit $(LP_VIEWS) $(LP_SETTINGS)
