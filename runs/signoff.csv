@@ -45,3 +45,18 @@ neuro_tile_eco95,setup_slack_ns,0.239529
 neuro_tile_eco95,synth_cells,25610
 neuro_tile_eco95,timed_endpoints,45063
 neuro_tile_eco95,wire_length_um,3.50159e+06
+neuro_tile_lp,bench_sweep_cycles,270
+neuro_tile_lp,bench_updates_per_cycle,3.723
+neuro_tile_lp,cell_area_um2,483786
+neuro_tile_lp,core_area_um2,5.9403e+06
+neuro_tile_lp,die_area_um2,6.04904e+06
+neuro_tile_lp,excepted_endpoints,16270
+neuro_tile_lp,exceptions,10
+neuro_tile_lp,hold_slack_ns,0.050312
+neuro_tile_lp,max_delays_ns,12.658
+neuro_tile_lp,period_ns,12.658
+neuro_tile_lp,power_mw,128.546
+neuro_tile_lp,setup_slack_ns,1.86419
+neuro_tile_lp,synth_cells,24184
+neuro_tile_lp,timed_endpoints,45087
+neuro_tile_lp,wire_length_um,3.64072e+06
