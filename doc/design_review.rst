@@ -406,3 +406,61 @@ names the test or run that covers it.
        ring of three gcells; an edge with more overflow than the base's
        fails.
      - ``make eco95-congestion``; ``make eco-congestion-fails``
+
+The low-power derivative (the SRAM wrappers under the define, the make
+variable that carries it, the layout steps for the gates, its sign-off
+configuration and the runs of Record 15) was checked by the tests and runs
+that each row names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R31
+     - The define reaches the derivative's synthesis but not the
+       equivalence reference or a simulation, so a check passes on the
+       base's wrappers while the layout carries the gates, or the other way
+       round.
+     - High
+     - Fixed. One make variable, ``RTL_DEFINES``, carries the define to
+       synthesis, to the reference and to every simulation, and
+       ``design_lp.json`` sets it for sign-off's design and bench.
+     - The derivative's netlist holds 152 clock gates against the base's
+       134; equivalence, sign-off ``equiv`` and ``rtl``, and the reset and
+       ring-pair simulations pass on it (Record 15, section 5)
+   * - R32
+     - The wrapper edit or the flow's new gate steps change the base, whose
+       netlist and DEF must stay byte-identical, or the ECO configurations
+       built from it.
+     - High
+     - Fixed. Without the define the wrappers elaborate as before, and the
+       new flow steps act only where an SRAM clock gate exists.
+     - Byte comparison of the base rebuilt from clean checkouts of
+       ``7328cc5`` and ``22b2061`` (Record 15, section 3), then the release
+       runs of the three released configurations
+   * - R33
+     - Power judged over the whole workload run is mostly the ring load at
+       50 ns, when hardly any SRAM port is selected, so it shows a saving
+       that the operating tile never has.
+     - Medium
+     - Fixed. Power is taken over the spike window, from the first spike
+       packet on the west port to the last barrier sent east, on both the
+       revision and the derivative, and the goal is the revision's window
+       figure less 12 mW.
+     - ``make workload-window``; the window figures of Record 15, sections
+       2 and 6, and the derivative's sign-off ``power``
+   * - R34
+     - The gates add 0.18 to 0.32 ns ahead of each SRAM clock pin, so a
+       derivative closed at 76 MHz alone, or with its SRAM pins left late,
+       misses 79 MHz or hold into the SRAMs.
+     - High
+     - Fixed. The derivative is repaired and signed off at 12.658 ns, and
+       each gate is joined to the clock tree where its SRAM pin comes
+       nearest the flops' mean.
+     - The derivative's sign-off at 12.658 ns; hold into the SRAM inputs
+       at ff in ``make sram-paths`` (Record 15, section 4.2)

@@ -171,6 +171,23 @@ Clock         Corner  Mean insertion (ns)   Range (ns)       Spread
 The clock gates take ``scan_en`` as their test enable, so a high
 ``scan_en`` opens all of them.
 
+The low-power derivative clocks each SRAM port through a gate of its own,
+whose test enable is tied low, so ``scan_en`` does not open those 18
+gates. Its tree is built without the SRAM gates, which are then joined to
+it where their SRAM pins come nearest the flops' mean, and its insertion
+delays are shorter, as given below from its tree stage (Record 15,
+section 4.1). A chip that uses the derivative must balance its top-level
+clock to these figures, or take them from the derivative's Liberty views.
+
+============  ======  ====================  ===============  ======
+Clock         Corner  Mean insertion (ns)   Range (ns)       Spread
+============  ======  ====================  ===============  ======
+``clk``       ss      3.65                  3.60 to 3.86     0.26
+``clk``       ff      1.45                  1.40 to 1.55     0.15
+``ring_clk``  ss      1.51                  1.50 to 1.51     0.01
+``ring_clk``  ff      0.60                  0.59 to 0.60     0.01
+============  ======  ====================  ===============  ======
+
 5. Resets
 =========
 
@@ -323,10 +340,12 @@ The views for the chip come from the routed database of each revision and
 are rebuilt from the sources by the Makefile. ``make views`` builds those
 of the base into ``build/pnr/views``, ``make signoff-eco`` builds those of
 the 79 MHz revision into ``build/eco/views``, and ``make signoff-eco95``
-those of the 95 MHz grade into ``build/eco95/views``. Each view is given
-below. The text views are committed under ``views/base``, ``views/eco79``
-and ``views/eco95``, with each ECO's change lists and summary, and sign-off
-holds them equal to the views that the build writes again.
+those of the 95 MHz grade into ``build/eco95/views``; ``make signoff-lp``
+builds those of the low-power derivative into ``build/lp/pnr/views``. Each
+view is given below. The text views are committed under ``views/base``,
+``views/eco79``, ``views/eco95`` and ``views/lp``, with each ECO's change
+lists and summary, and sign-off holds them equal to the views that the
+build writes again.
 
 =========  ====================================================  ==========  ==========
 View       Content                                               File        Committed
@@ -376,7 +395,8 @@ model the functional mode only.
 9. Revisions
 ============
 
-The tile is delivered in two revisions and one speed grade, as given below.
+The tile is delivered in two revisions, one speed grade and one low-power
+derivative, as given below.
 
 ========  ==================  ===================================  ==========================
 Revision  Core clock          Made by                              For
@@ -387,6 +407,9 @@ ECO       79 MHz (12.658 ns)  Timing ECO on the routed base        Next stepping
                                                                    79 MHz
 Grade     95 MHz (10.526 ns)  Timing ECO on the routed base, 13    A mesh at 95 MHz
                               resizes and 2 moves
+Low       79 MHz (12.658 ns)  The whole flow with the SRAM port    The stepping after the
+power                         clocks gated, a new layout on the    first tapeout, at 76 or
+                              same outline, pins and floorplan     79 MHz
 ========  ==================  ===================================  ==========================
 
 The ECO resizes, adds and moves standard cells only, so all three share
@@ -395,3 +418,10 @@ tree. Each has a GDS, netlist, SPEF and Liberty views of its own. The ECO
 revision is constrained with ``CLK_PERIOD`` at 12.658 ns and the 79 MHz
 budgets of section 6, the grade at 10.526 ns and the 95 MHz budgets. The
 rules of the ECO are given in the Specification, section 12.
+
+The low-power derivative has the base's outline, pins, supply straps and
+macro placement, but its own netlist, placement and clock tree, and is
+constrained as the ECO revision, at 12.658 ns with the 79 MHz budgets. Its
+ports behave as the base's. It draws 128.55 mW over the workload's spike
+window against the revision's 146.19 mW (Specification, section 13;
+Record 15).

@@ -1043,8 +1043,8 @@ the net of the register tree whose arrival, with the gate's own delay
 (about 0.35 ns at the slow corner), comes nearest the flops' mean arrival,
 where a tap 100 um away counts as 10 ps off that mean. Only nets that
 ``clk`` reaches through buffers alone are taps, so no SRAM port is clocked
-behind another gate. The fix stage reports each SRAM clock pin's arrival
-against the flops' mean.
+behind another gate. The tree and routing stages report each SRAM clock
+pin's arrival against the flops' mean.
 
 Power is judged over the workload's spike window, from the first spike
 packet taken on the west port to the last barrier sent east, because the
