@@ -186,3 +186,13 @@ yet committed names the commit that first held them.
      - 0
      - 42,737 cells, 15 changes
      - Record 14
+   * - 15
+     - ``c58b155``, ``56625d7``
+     - the low-power derivative from synthesis to GDS, its record run, and the release runs of release 1.3, all four configurations
+     - +1.86 at 12.658 ns (derivative); base, revision and grade as 14
+     - 0
+     - +0.05
+     - 0 at the end of global routing, tightest area 105%
+     - 0
+     - 42,218 cells, 18 SRAM clock gates
+     - Record 15
