@@ -54,30 +54,7 @@ set uncounted_masters {__(fill|decap|tapvpwrvgnd)_[0-9]+$}
 # Sign-off parasitics
 # ==================================================================
 
-# The rules and cut resistances of the fix stage's extraction, which
-# are those of sign-off: max RC at the slow corner, min at the fast.
-set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-set cut_resistances  {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-
-proc extract_signoff {name} {
-    set tech  [ord::get_db_tech]
-    set saved {}
-    foreach {layer ohms} $::cut_resistances {
-        lappend saved $layer [[$tech findLayer $layer] getResistance]
-        [$tech findLayer $layer] setResistance $ohms
-    }
-    foreach {corner model} {slow max fast min} {
-        define_process_corner -ext_model_index 0 $corner
-        extract_parasitics -ext_model_file $::extraction_rules.$model.calibre
-        write_spef $::eco_dir/${name}_$corner.spef
-    }
-    foreach {layer ohms} $saved {
-        [$tech findLayer $layer] setResistance $ohms
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::eco_dir/${name}_$corner.spef
-    }
-}
+source flow/extraction.tcl
 
 # ==================================================================
 # Modes
@@ -103,7 +80,7 @@ proc load_mode {mode period} {
 # configuration's period decides whether timing is met: setup at the
 # margin, hold at zero.
 proc measure {label} {
-    extract_signoff [string map {" " _} $label]
+    extract_signoff [string map {" " _} $label] $::eco_dir
     set rows {}
     set met  1
     foreach {mode period} [list func $::repair_period func $::eco_period shift $::eco_period] {
@@ -612,6 +589,21 @@ try {
     lappend notes "stopped: $message"
     write_summary
     return -options $options $message
+}
+
+# ==================================================================
+# Spare cells
+# ==================================================================
+
+# Only the 79 MHz revision takes spare clusters, after its rounds
+if {[info exists ::env(ECO_SPARE_PLAN)] && $::env(ECO_SPARE_PLAN) ne ""} {
+    try {
+        source flow/spares.tcl
+    } on error {message options} {
+        lappend notes "stopped: $message"
+        write_summary
+        return -options $options $message
+    }
 }
 
 # ==================================================================
