@@ -473,24 +473,45 @@ ECO_GDS        ?= build/neuro_tile_eco79.gds
 ECO95_DIR      ?= build/eco95
 ECO95_DEF      := $(ECO95_DIR)/neuro_tile_eco95.def
 ECO95_GDS      ?= build/neuro_tile_eco95.gds
-ECO_INPUTS     := $(PNR_COMMON) flow/eco.tcl flow/reports.tcl $(PNR_DIR)/7_fix.odb
+ECO_INPUTS     := $(PNR_COMMON) flow/eco.tcl flow/extraction.tcl flow/reports.tcl $(PNR_DIR)/7_fix.odb
 
-.PHONY: pnr-eco pnr-eco-gds pnr-eco95 pnr-eco95-gds eco-limit-fails
+# Spare clusters of the revision, planned on the base's DEF and its
+# global route over the whole core with the base's adjustments
+SPARE_PLAN    := $(ECO_DIR)/spare_plan.tsv
+SPARE_EDGES   := $(PNR_DIR)/reports/congestion_core_edges.tsv
+SPARE_LIMIT   := 300
+SPARE_CHANNEL := 150
+
+$(SPARE_EDGES): $(PNR_DIR)/7_fix.odb scripts/congestion_edges.tcl scripts/route_again.tcl flow/config.tcl
+	@mkdir -p $(@D)
+	CONGESTION_DB=$(PNR_DIR)/7_fix.odb CONGESTION_TABLE=$@ CONGESTION_RING=0 \
+	CONGESTION_AREA="$$(sed -n 's/^set core_area *{\(.*\)}/\1/p' flow/config.tcl)" \
+	    laypnr -no_init -threads $(PNR_THREADS) -exit scripts/congestion_edges.tcl > $(basename $@).log 2>&1 \
+	    || { tail -n 20 $(basename $@).log; rm -f $@; exit 1; }
+
+$(SPARE_PLAN): $(PNR_DIR)/neuro_tile.def $(SPARE_EDGES) scripts/spare_plan.py
+	@mkdir -p $(ECO_DIR)/reports
+	python3 scripts/spare_plan.py plan --def $(PNR_DIR)/neuro_tile.def --edges $(SPARE_EDGES) \
+	    --limit $(SPARE_LIMIT) --channel-limit $(SPARE_CHANNEL) --plan $@ --report $(ECO_DIR)/reports/spare_plan.rpt \
+	    || { rm -f $@; exit 1; }
+
+.PHONY: pnr-eco pnr-eco-gds pnr-eco95 pnr-eco95-gds eco-limit-fails spare-plan
 
 pnr-eco:       $(ECO_DIR)/eco.odb $(ECO_DIR)/base.def
 pnr-eco-gds:   $(ECO_GDS)
 pnr-eco95:     $(ECO95_DIR)/eco.odb $(ECO95_DIR)/base.def
 pnr-eco95-gds: $(ECO95_GDS)
 
-# $(call eco_rules,name,folder,period,gds): the stage, its DEF, the
-# base's DEF beside it and the GDS of one configuration
+# $(call eco_rules,name,folder,period,gds,inputs,settings): the stage,
+# its DEF, the base's DEF beside it and the GDS of one configuration,
+# with the further inputs and settings of that configuration
 define eco_rules
-$(2)/stamps/eco: $$(ECO_INPUTS) FORCE
-	$$(call write_stamp,$$(ECO_INPUTS),$$(PNR_SETTINGS) $(1) $(3) $$(shell openroad -version))
+$(2)/stamps/eco: $$(ECO_INPUTS) $(5) FORCE
+	$$(call write_stamp,$$(ECO_INPUTS) $(5),$$(PNR_SETTINGS) $(1) $(3) $$(shell openroad -version))
 
 $(2)/eco.odb: $(2)/stamps/eco
 	@mkdir -p $(2)/logs
-	ECO_NAME=$(1) ECO_DIR=$(2) ECO_PERIOD=$(3) \
+	ECO_NAME=$(1) ECO_DIR=$(2) ECO_PERIOD=$(3) $(6) \
 	    laypnr -no_init -threads $$(PNR_THREADS) -exit flow/eco.tcl > $(2)/logs/eco.log 2>&1 \
 	    || { tail -n 40 $(2)/logs/eco.log; exit 1; }
 	@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(2)/logs/eco.log \
@@ -514,7 +535,7 @@ $(4): $(2)/stamps/gds
 	$$(call stream_gds,$(2)/neuro_tile_$(1).def,$(2))
 endef
 
-$(eval $(call eco_rules,eco79,$(ECO_DIR),12.658,$(ECO_GDS)))
+$(eval $(call eco_rules,eco79,$(ECO_DIR),12.658,$(ECO_GDS),flow/spares.tcl $(SPARE_PLAN),ECO_SPARE_PLAN=$(SPARE_PLAN)))
 $(eval $(call eco_rules,eco95,$(ECO95_DIR),10.526,$(ECO95_GDS)))
 
 # One round at 10.5 ns with a limit of 0.01% of the base's instances
@@ -559,6 +580,55 @@ eco-trial:
 	@cat $(ECO_TRIAL_DIR)/reports/eco_summary.rpt
 
 # ==================================================================
+# Metal-only trial on the revision
+# ==================================================================
+
+# The patched copy's change made on the revision's routed database with
+# its spares and wiring alone. The cut points are found in the
+# revision's netlist against the equivalence reference of the frozen
+# RTL. Sign-off judges the trial in a folder of its own.
+TRIAL_METAL_DIR  := build/eco_metal
+TRIAL_CUTS       := $(TRIAL_METAL_DIR)/trial_cut_points.tsv
+TRIAL_DEF        := $(TRIAL_METAL_DIR)/neuro_tile_eco79_trial.def
+TRIAL_GDS        := build/neuro_tile_eco79_trial.gds
+TRIAL_METAL_INPUTS := $(PNR_COMMON) flow/eco_metal.tcl flow/extraction.tcl $(ECO_DIR)/eco.odb $(ECO_DIR)/reports/spare_cells.tsv $(TRIAL_CUTS)
+
+.PHONY: eco-metal-trial eco-metal-layout
+
+$(TRIAL_CUTS): $(ECO_DIR)/eco.odb $(REFERENCE_DIR)/neuro_tile.ref.v scripts/trial_cut_points.py
+	@mkdir -p $(@D)
+	python3 scripts/trial_cut_points.py --layout $(ECO_DIR)/eco.v --reference $(REFERENCE_DIR)/neuro_tile.ref.v \
+	    --out $(TRIAL_METAL_DIR) > $(TRIAL_METAL_DIR)/trial_cut_points.log 2>&1 \
+	    || { tail -n 20 $(TRIAL_METAL_DIR)/trial_cut_points.log; rm -f $@; exit 1; }
+
+$(TRIAL_METAL_DIR)/stamps/trial: $(TRIAL_METAL_INPUTS) FORCE
+	$(call write_stamp,$(TRIAL_METAL_INPUTS),$(PNR_SETTINGS) $(shell openroad -version))
+
+$(TRIAL_METAL_DIR)/trial.odb: $(TRIAL_METAL_DIR)/stamps/trial
+	@mkdir -p $(TRIAL_METAL_DIR)/logs
+	TRIAL_DIR=$(TRIAL_METAL_DIR) TRIAL_CUTS=$(TRIAL_CUTS) ECO_DIR=$(ECO_DIR) \
+	    laypnr -no_init -threads $(PNR_THREADS) -exit flow/eco_metal.tcl > $(TRIAL_METAL_DIR)/logs/trial.log 2>&1 \
+	    || { tail -n 40 $(TRIAL_METAL_DIR)/logs/trial.log; exit 1; }
+	@grep -E "^(lane [0-9]+:|eco_metal:)" $(TRIAL_METAL_DIR)/logs/trial.log
+	ANTENNA_DEF=$(TRIAL_DEF) ANTENNA_LIST=$(TRIAL_METAL_DIR)/reports/antenna_near.tsv ANTENNA_STRICT=1 \
+	    openroad -no_init -exit flow/antenna.tcl > $(TRIAL_METAL_DIR)/logs/antenna.log 2>&1 \
+	    || { tail -n 20 $(TRIAL_METAL_DIR)/logs/antenna.log; rm -f $@; exit 1; }
+	@grep "^antenna:" $(TRIAL_METAL_DIR)/logs/antenna.log
+
+$(TRIAL_DEF): $(TRIAL_METAL_DIR)/trial.odb
+
+$(TRIAL_METAL_DIR)/reports/layers.rpt: $(TRIAL_DEF) $(ECO_DEF) scripts/def_layer_changes.py
+	python3 scripts/def_layer_changes.py --start $(ECO_DEF) --layout $(TRIAL_DEF) --lef $(TECH_LEF) --report $@
+
+$(TRIAL_METAL_DIR)/stamps/gds: flow/gds.py $(TRIAL_DEF) $(GDS_TECH) $(GDS_LEF) $(GDS_LAYOUTS) FORCE
+	$(call write_stamp,flow/gds.py $(TRIAL_DEF) $(GDS_TECH) $(GDS_LEF) $(GDS_LAYOUTS),$(TRIAL_GDS) $(shell klayout -v))
+
+$(TRIAL_GDS): $(TRIAL_METAL_DIR)/stamps/gds
+	$(call stream_gds,$(TRIAL_DEF),$(TRIAL_METAL_DIR))
+
+eco-metal-layout: $(TRIAL_METAL_DIR)/trial.odb $(TRIAL_METAL_DIR)/reports/layers.rpt $(TRIAL_GDS)
+
+# ==================================================================
 # Congestion of the grade on the base's terms
 # ==================================================================
 
@@ -598,16 +668,47 @@ $(CONGESTION_REPORT): $(CONGESTION_BASE) $(CONGESTION_ECO95) scripts/compare_con
 
 eco95-congestion: $(CONGESTION_REPORT)
 
-eco-congestion-fails: $(CONGESTION_BASE) $(CONGESTION_ECO95) scripts/compare_congestion.py
-	@mkdir -p $(CONGESTION_BAD)
+# $(call congestion_fails,table,folder): the comparison on a layout's
+# table with 3 more tracks of demand on every edge must fail
+define congestion_fails
+	@mkdir -p $(2)
 	awk -F'\t' 'BEGIN { OFS = "\t" } /^#/ || $$1 == "layer" { print; next } { $$6 += 3; print }' \
-	    $(CONGESTION_ECO95) > $(CONGESTION_BAD)/crowded_edges.tsv
-	@if python3 scripts/compare_congestion.py --base $(CONGESTION_BASE) --layout $(CONGESTION_BAD)/crowded_edges.tsv \
-	    --report $(CONGESTION_BAD)/compare.rpt > $(CONGESTION_BAD)/compare.log 2>&1; \
-	then echo "eco-congestion-fails: FAIL, the comparison passed 3 more tracks of demand on every edge"; exit 1; fi
-	@grep -E '^compare_congestion: FAIL, [1-9][0-9]* edges worse' $(CONGESTION_BAD)/compare.log \
-	    || { tail -n 5 $(CONGESTION_BAD)/compare.log; echo "eco-congestion-fails: FAIL, the comparison stopped otherwise"; exit 1; }
-	@echo "eco-congestion-fails: PASS, the comparison failed the crowded edges"
+	    $(1) > $(2)/crowded_edges.tsv
+	@if python3 scripts/compare_congestion.py --base $(CONGESTION_BASE) --layout $(2)/crowded_edges.tsv \
+	    --report $(2)/compare.rpt > $(2)/compare.log 2>&1; \
+	then echo "$@: FAIL, the comparison passed 3 more tracks of demand on every edge"; exit 1; fi
+	@grep -E '^compare_congestion: FAIL, [1-9][0-9]* edges worse' $(2)/compare.log \
+	    || { tail -n 5 $(2)/compare.log; echo "$@: FAIL, the comparison stopped otherwise"; exit 1; }
+	@echo "$@: PASS, the comparison failed the crowded edges"
+endef
+
+eco-congestion-fails: $(CONGESTION_BASE) $(CONGESTION_ECO95) scripts/compare_congestion.py
+	$(call congestion_fails,$(CONGESTION_ECO95),$(CONGESTION_BAD))
+
+# The revision with its spares, on the same terms, and the nets whose
+# routes differ from the base's in the compared gcells, where tie nets
+# would show
+CONGESTION_ECO79    := $(ECO_DIR)/reports/congestion_edges.tsv
+CONGESTION_REPORT79 := $(ECO_DIR)/reports/congestion_compare.rpt
+CONGESTION_BAD79    := build/congestion_fails_eco79
+
+.PHONY: eco79-congestion eco79-congestion-fails eco79-congestion-nets
+
+$(CONGESTION_ECO79): $(ECO_DIR)/eco.odb scripts/congestion_edges.tcl scripts/route_again.tcl flow/config.tcl
+	$(call congestion_table,$(ECO_DIR)/eco.odb)
+
+$(CONGESTION_REPORT79): $(CONGESTION_BASE) $(CONGESTION_ECO79) scripts/compare_congestion.py
+	python3 scripts/compare_congestion.py --base $(CONGESTION_BASE) --layout $(CONGESTION_ECO79) --report $@ \
+	    || { mv -f $@ $@.failed; exit 1; }
+
+eco79-congestion: $(CONGESTION_REPORT79)
+
+eco79-congestion-fails: $(CONGESTION_BASE) $(CONGESTION_ECO79) scripts/compare_congestion.py
+	$(call congestion_fails,$(CONGESTION_ECO79),$(CONGESTION_BAD79))
+
+eco79-congestion-nets: $(CONGESTION_ECO79) $(ECO_DIR)/base.def scripts/changed_nets_in_area.py
+	python3 scripts/changed_nets_in_area.py --base $(ECO_DIR)/base.def --layout $(ECO_DEF) \
+	    --table $(CONGESTION_ECO79) | tee $(ECO_DIR)/reports/congestion_nets.txt
 
 # Where the comparison fails, each changed cell of the grade is applied
 # alone to the base and the layout routed again, to show which change
