@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/window.mk
+include eco/trial.mk
 
 SIGNOFF_CONFIG := signoff/neuro_tile.toml
 
@@ -43,11 +44,15 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 # simulation of every chain, the four-state reset simulation of the
 # RTL and the synthesized netlist, the timing of the core reset's
 # assertion to the SRAM selects, two tiles in series on the ring, the
-# workload's spike window, and for the low-power derivative its
-# function checks, synthesis and netlist equivalence.
+# workload's spike window, for the low-power derivative its function
+# checks, synthesis and netlist equivalence, the spare check of the
+# 79 MHz revision seen to fail without one cluster, and for the
+# metal-only trial the patch on a fresh copy, the testbench on the
+# patched copy, and its synthesis and equivalence.
 ci: function pnr check-floorplan-fails check-utilization-fails placed-equiv pnr-early \
     scan-shift scan-shift-fails reset-x reset-x-fails check-reset-timing check-reset-timing-fails \
-    ring-pair ring-pair-fails workload-window workload-window-fails function-lp synth-lp equiv-lp
+    ring-pair ring-pair-fails workload-window workload-window-fails function-lp synth-lp equiv-lp \
+    spare-check spare-check-fails trial-rtl-check trial-function trial-equiv
 	@echo "ci: $(words $^) passed, 0 failed"
 
 test: ci
@@ -77,14 +82,50 @@ ECO_VIEWS          := HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO_DIR)
 
 signoff-eco: pnr-eco pnr-eco-gds $(SRAM_SIGNOFF_VIEWS)
 	$(MAKE) eco-limit-fails
+	$(MAKE) spare-check spare-check-fails
+	$(MAKE) eco79-congestion eco79-congestion-fails
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/eco.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/eco.v
+	$(MAKE) check-reset-timing RESET_TIMING_DB=$(ECO_DIR)/eco.odb \
+	    RESET_TIMING_SPEF="$(ECO_DIR)/eco_slow.spef $(ECO_DIR)/eco_fast.spef" \
+	    RESET_TIMING_PERIOD=12.658 RESET_TIMING_LOG=$(ECO_DIR)/reports/check_reset_timing.log
 	$(MAKE) views check-views $(ECO_VIEWS)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 views-eco-commit: pnr-eco
 	$(MAKE) views-commit $(ECO_VIEWS)
-	cp $(ECO_DIR)/reports/round_*_changes.tsv $(ECO_DIR)/reports/eco_summary.rpt views/eco79/
+	cp $(ECO_DIR)/reports/round_*_changes.tsv $(ECO_DIR)/reports/eco_summary.rpt \
+	    $(ECO_DIR)/reports/spare_cells.tsv views/eco79/
+
+# Spare clusters of the revision: every logic cell of its DEF within
+# the limit of a cluster, and the same check on that DEF with one
+# cluster taken out, which must fail
+SPARE_CHECK_DIR := build/spare_check
+SPARE_DROP      ?= c00
+
+.PHONY: spare-plan spare-check spare-check-fails
+
+spare-plan: $(SPARE_PLAN)
+	@tail -n 1 $(ECO_DIR)/reports/spare_plan.rpt
+
+spare-check: pnr-eco
+	python3 scripts/spare_plan.py check --def $(ECO_DEF) --limit $(SPARE_LIMIT) --channel-limit $(SPARE_CHANNEL) \
+	    --report $(ECO_DIR)/reports/spare_check.rpt
+
+spare-check-fails: pnr-eco
+	@mkdir -p $(SPARE_CHECK_DIR)
+	awk -v drop=spare_$(SPARE_DROP)_ ' \
+	    NR == FNR { if (/^COMPONENTS/) inside = 1; if (/^END COMPONENTS/) inside = 0; \
+	                if (inside && index($$2, drop) == 1) removed++; next } \
+	    /^COMPONENTS/ { print "COMPONENTS", $$2 - removed, ";"; inside = 1; next } \
+	    /^END COMPONENTS/ { inside = 0 } \
+	    !(inside && index($$2, drop) == 1)' $(ECO_DEF) $(ECO_DEF) > $(SPARE_CHECK_DIR)/without_$(SPARE_DROP).def
+	@if python3 scripts/spare_plan.py check --def $(SPARE_CHECK_DIR)/without_$(SPARE_DROP).def --limit $(SPARE_LIMIT) --channel-limit $(SPARE_CHANNEL) \
+	    --report $(SPARE_CHECK_DIR)/check.rpt > $(SPARE_CHECK_DIR)/check.log 2>&1; \
+	then echo "spare-check-fails: FAIL, the check passed the layout without cluster $(SPARE_DROP)"; exit 1; fi
+	@grep -E '^spare_plan: FAIL, .*over the limit' $(SPARE_CHECK_DIR)/check.log \
+	    || { tail -n 5 $(SPARE_CHECK_DIR)/check.log; echo "spare-check-fails: FAIL, the check stopped otherwise"; exit 1; }
+	@echo "spare-check-fails: PASS, the check failed the layout without cluster $(SPARE_DROP)"
 
 # The 95 MHz grade, made from the routed base by the ECO stage at
 # 10.526 ns: the congestion comparison seen to fail on a bad input, the
