@@ -464,3 +464,54 @@ that each row names.
        nearest the flops' mean.
      - The derivative's sign-off at 12.658 ns; hold into the SRAM inputs
        at ff in ``make sram-paths`` (Record 15, section 4.2)
+   * - R35
+     - The trial's zero test lands on each lane's request term, which feeds
+       the lane's request flops and every queue's ``lane_offset`` through
+       the scatter's advance logic, so rebuilding the zero flag from the
+       word bits through spares eats the 2.1 ns of slack there.
+     - High
+     - Open. The paths through each lane's cut point are timed before and
+       after on the sign-off extraction. The first plan's spares stood 440
+       to 580 um from three of the lanes, with drive 1 cells, and the
+       worst lane ended at -6.705 ns. The one revisit of the channel
+       clusters gave the read channel between the synapse SRAMs, where the
+       lanes' entry logic is placed, the stronger drives and a reach of
+       150 um, and the worst lane then ended at -1.824 ns, with lane 3 at
+       +0.452 ns. The weight bits reach the lanes about 1.5 ns after
+       ``entry_valid``, so the miss stays, and is listed.
+     - The trial's path table and its timing at sign-off (Record 16,
+       section 5)
+   * - R36
+     - About 50 clusters on a grid cannot bring every logic cell near a
+       spare in channels of 70 to 600 um, and a count that does breaks
+       the 2% share.
+     - Medium
+     - Fixed. ``scripts/spare_plan.py`` chooses the fewest clusters by wire
+       length around the macros from the base's DEF, at most 854 cells.
+     - ``make spare-plan``, ``make spare-check`` and ``make
+       spare-check-fails`` (Record 16, section 2)
+   * - R37
+     - The stage routes with every track offered, so its own figures
+       cannot pass the base's 105% whatever the spares do.
+     - Medium
+     - Fixed. The revision and the base are routed again with the base's
+       adjustments and their edges below ``synapse_ram1`` compared, with a
+       bad-input run.
+     - ``make eco79-congestion`` and ``make eco79-congestion-fails``
+       (Record 16, section 3)
+   * - R38
+     - The trial's change written into the frozen RTL would change the
+       base's netlist and fail the revision's ``rtl`` check.
+     - Medium
+     - Fixed. The change is a patch in ``eco/`` applied to a copy under
+       ``build/trial`` with its own design file and synthesis folder.
+     - ``make trial-rtl-check``, the byte comparison of the base and the
+       trial's ``equiv`` and ``rtl`` (Record 16, sections 4 and 5)
+   * - R39
+     - New nets into spare inputs can break antenna rules, and the
+       stage's only cure inserts diodes, which a metal-only change may not.
+     - Medium
+     - Fixed. Each cluster holds two spare diodes, and the trial's routing
+       cures antennas by metal bridges or a spare diode, never a new cell.
+     - The trial's antenna check and its ``frozen`` check with the base
+       layers kept (Record 16, section 5)

@@ -984,8 +984,9 @@ flops, macros, pins and clock network kept, and stops when the changes
 since the base would pass 1,709, add a flop or touch the clock network.
 Setup is repaired to a margin of 0.05 ns on the stage's extraction. On the
 frozen base nothing fails at 12.658 ns (setup +1.650 ns at ss, hold
-+0.074 ns at ff), so the first round changes nothing and the revision's
-layout is the base's (Record 10).
++0.074 ns at ff), so the first round changes nothing (Record 10). The
+stage then adds the revision's spare cells (section 14), 671 cells in 61
+clusters, which leaves every cell of the base in place (Record 16).
 
 12.1 95 MHz speed grade
 -----------------------
@@ -1050,3 +1051,104 @@ Power is judged over the workload's spike window, from the first spike
 packet taken on the west port to the last barrier sent east, because the
 load over the ring before it, about 94% of the run, selects hardly any
 SRAM port (Record 15).
+
+14. Spare cells and metal-only changes
+======================================
+
+The base went to its first tapeout without spare cells, so any fix to it
+changes every layer. The 79 MHz revision is the next stepping and carries
+spare cells, so that a late change of function can be made in metal alone.
+Its ECO stage places them after its timing rounds (``make pnr-eco``). The
+base, the 95 MHz grade and the low-power derivative carry none.
+
+14.1 Clusters
+-------------
+
+The spares are combinational only, since an ECO may add no flop. Each
+cluster holds the eight kinds below, two ``diode_2`` and one ``conb_1``
+tie cell, 11 cells in all. The kinds and drives are those that the base's
+netlist uses most. The base uses no 2:1 multiplexer, so the smallest of
+the kit's is taken. Clusters in the lane channel and in the read channel
+between the synapse SRAMs, where the lanes' entry logic is placed, take
+the stronger drives.
+
+=========  ==================  ==================
+Kind       Cluster             Channel cluster
+=========  ==================  ==================
+Inverter   ``inv_1``           ``inv_4``
+NAND2      ``nand2_1``         ``nand2_2``
+NOR2       ``nor2_1``          ``nor2_2``
+NAND4      ``nand4_1``         ``nand4_2``
+AOI21      ``a21oi_1``         ``a21oi_2``
+OAI21      ``o21ai_1``         ``o21ai_2``
+MUX2       ``mux2_1``          ``mux2_2``
+XOR2       ``xor2_1``          ``xor2_2``
+=========  ==================  ==================
+
+Every spare input, the diodes' included, is tied to the ``LO`` output of
+its cluster's tie cell, and every spare output is left open. The tie's
+``HI`` output is free for a change that needs a constant one. Cells are
+named ``spare_cNN_KIND`` (``spare_c07_nand4``, ``spare_c07_diode0``,
+``spare_c07_tie``) and the tie net ``spare_cNN_tie_lo``.
+
+14.2 Count and spread
+---------------------
+
+``scripts/spare_plan.py`` plans the clusters from the base's routed DEF
+and a global route of the whole core with the base's layer adjustments.
+A cluster may stand only in the rows outside the macro halos and outside
+every gcell that the route fills above 95%, summed over met1 to met5, and
+where its gcell and the two beside it have the free sites that it needs.
+Distance is the length of the shortest Manhattan path between gcell
+centres that crosses no macro. The plan takes the fewest clusters that
+bring every logic cell within 300 um of one, and every logic cell of the
+lane channel and of the read channel between the synapse SRAMs within
+150 um, because that logic is the tile's densest and its paths are the
+tightest. The spares, diodes and ties together may take at most 854
+cells, 2% of the base's 42,746 instances, which leaves at least 855 of the
+1,709 changes allowed to the revision for later rounds and fixes.
+``make spare-check`` measures the same distances on the revision's DEF,
+and ``make spare-check-fails`` shows the check failing on that DEF with one
+cluster taken out.
+
+14.3 Placement and routing
+--------------------------
+
+The spare step takes the fill out, creates each cluster at its planned
+point and legalizes the spares alone, with every other cell locked, so
+that they go into free sites and no cell of the start moves. The tie cell
+keeps one free site on each side, the padding that the flow gives
+``conb_1`` everywhere. The step's own checks then run again: the change
+limit, no new register, no protected cell changed and no clock net joined.
+The tie nets are routed by the stage's incremental routing, the fill is
+placed again, and the stage times the result on the sign-off extraction.
+The step writes the hand-off's spare list (``views/eco79/spare_cells.tsv``)
+with each spare's cluster, cell, place and tie.
+
+The stage routes with every track offered, so its congestion figures are
+not comparable with the base's. The revision and the base are therefore
+routed globally again with the base's adjustments, and their gcell edges
+below ``synapse_ram1`` compared as for the grade (``make eco79-congestion``,
+with ``make eco79-congestion-fails`` on a table with three more tracks of
+demand on every edge). An edge made worse by a tie net would move its
+cluster, and any other would be traced and listed.
+
+14.4 A metal-only change
+------------------------
+
+A change of function is kept as a patch in ``eco/`` that make applies to a
+copy of the RTL under ``build/trial``, with its own design file and
+synthesis folder, so that the frozen RTL and the base's netlist are never
+touched. The copy is synthesized and proved against its own RTL. The cut
+points of the change are found in the revision's netlist by
+``scripts/trial_cut_points.py``, which simulates the layout netlist
+against the equivalence reference of the frozen RTL with random register
+values, finds the nets that carry the terms that the change needs, and
+proposes the spare gates and the sink pins that they take over.
+``flow/eco_metal.tcl`` then takes, for each gate, the nearest free spare of
+its kind, joins it, routes only the changed nets on met1 to met3 and cures
+antennas by metal bridges or a spare diode, never by a new cell. It stops
+if any cell is added, removed or moved. The routed netlist is proved
+against the patched copy, and the layers changed are listed by
+``scripts/def_layer_changes.py``. A change so made remakes the li1, mcon,
+met1, via, met2, via2 and met3 masks.
