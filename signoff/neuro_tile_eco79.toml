@@ -24,12 +24,12 @@ gds   = "$gds_file"
 # The start is the DEF of the routed base, which the ECO stage keeps.
 # The check's database reader is older than the flow's and cannot read
 # the routed base's .odb (schema revision 0.139 against its 0.129).
-# The spare clusters are new logic with open outputs, so they are kept
-# out of the logic comparison by name.
+# The spare clusters need no except entry. Their outputs are open, so
+# the logic comparison sees no change in them, and the check fails an
+# except = ["spare*"] as matching no change.
 [frozen]
 start  = "$eco_dir/base.def"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare*"]
 reason = "The revision may only resize, buffer, add inverter pairs, clone gates and move standard cells of the base, and adds spare cells named spare_* whose inputs are tied low and whose outputs are open, for later fixes in metal"
 
 [[goal]]
