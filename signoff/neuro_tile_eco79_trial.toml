@@ -18,17 +18,21 @@ gds   = "build/neuro_tile_eco79_trial.gds"
 # ==================================================================
 
 # The start is the routed DEF of the 79 MHz revision. Every cell stays
-# where it is, fill included, and only the listed layers may change.
-# The change is routed on met1 to met3. A wire joins a cell's pin on
-# li1 through an mcon with its li1 enclosure, so li1 and mcon change
-# where pins of spares and of the nets they read are reached anew, met1
-# to met3 and their vias carry the new wires, and met4 and met5 with
-# via3 and via4 stay as they are.
+# where it is, fill included. The layers listed stay as they are: the
+# change is routed on met1 to met3, so via3, met4, via4 and met5 keep
+# every wire and via of the revision. The change may touch the others,
+# each for a reason of its own:
+#   li1, mcon    every new contact to a cell pin is an mcon with its li1
+#                enclosure, on the pins of the spares and of the nets
+#                that the change reads
+#   met1, via    the pin access of those contacts and the short wires
+#   met2, via2   the wires across the rows
+#   met3         the wires along the rows
 [frozen]
 start  = "build/eco/neuro_tile_eco79.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["li1", "mcon", "met1", "via", "met2", "via2", "met3"]
-reason = "The trial changes only wires and vias from li1 to met3, with every cell of the revision kept in its place"
+layers = ["via3", "met4", "via4", "met5"]
+reason = "The trial changes only wires and contacts from li1 to met3, with every cell of the revision kept in its place, so a stepping remakes the li1 to met3 masks alone"
 
 [[goal]]
 figure = "period_ns"
