@@ -16,19 +16,20 @@ neuro_tile,timed_endpoints,45063
 neuro_tile,wire_length_um,3.50158e+06
 neuro_tile_eco79,bench_sweep_cycles,270
 neuro_tile_eco79,bench_updates_per_cycle,3.723
-neuro_tile_eco79,cell_area_um2,486807
+neuro_tile_eco79,cell_area_um2,491249
+neuro_tile_eco79,cells_changed,549
 neuro_tile_eco79,core_area_um2,5.9403e+06
 neuro_tile_eco79,die_area_um2,6.04904e+06
 neuro_tile_eco79,excepted_endpoints,16294
 neuro_tile_eco79,exceptions,10
-neuro_tile_eco79,hold_slack_ns,0.048433
+neuro_tile_eco79,hold_slack_ns,0.048457
 neuro_tile_eco79,max_delays_ns,12.658
 neuro_tile_eco79,period_ns,12.658
-neuro_tile_eco79,power_mw,131.354
-neuro_tile_eco79,setup_slack_ns,1.64647
+neuro_tile_eco79,power_mw,131.355
+neuro_tile_eco79,setup_slack_ns,1.64642
 neuro_tile_eco79,synth_cells,25610
 neuro_tile_eco79,timed_endpoints,45063
-neuro_tile_eco79,wire_length_um,3.50158e+06
+neuro_tile_eco79,wire_length_um,3.50355e+06
 neuro_tile_eco95,bench_sweep_cycles,270
 neuro_tile_eco95,bench_updates_per_cycle,3.723
 neuro_tile_eco95,cell_area_um2,486862
