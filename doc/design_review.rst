@@ -477,8 +477,8 @@ that each row names.
        clusters gave the read channel between the synapse SRAMs, where the
        lanes' entry logic is placed, the stronger drives and a reach of
        150 um, and the worst lane then ended at -1.824 ns, with lane 3 at
-       +0.452 ns. The weight bits reach the lanes about 1.5 ns after
-       ``entry_valid``, so the miss stays, and is listed.
+       +0.452 ns. The weight bits reach the new gates about 2.2 ns after
+       ``entry_valid`` reaches the cut, so the miss stays, and is listed.
      - The trial's path table and its timing at sign-off (Record 16,
        section 5)
    * - R36

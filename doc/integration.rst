@@ -402,8 +402,8 @@ derivative, as given below.
 Revision  Core clock          Made by                              For
 ========  ==================  ===================================  ==========================
 Base      76 MHz (13.157 ns)  The whole flow                       First tapeout
-ECO       79 MHz (12.658 ns)  Timing ECO on the routed base        Next stepping, once the
-                                                                   mesh router is approved at
+ECO       79 MHz (12.658 ns)  Timing ECO on the routed base, with  Next stepping, once the
+                              61 spare clusters                    mesh router is approved at
                                                                    79 MHz
 Grade     95 MHz (10.526 ns)  Timing ECO on the routed base, 13    A mesh at 95 MHz
                               resizes and 2 moves
@@ -425,3 +425,32 @@ constrained as the ECO revision, at 12.658 ns with the 79 MHz budgets. Its
 ports behave as the base's. It draws 128.55 mW over the workload's spike
 window against the revision's 146.19 mW (Specification, section 13;
 Record 15).
+
+10. Metal fixes on the 79 MHz revision
+======================================
+
+The 79 MHz revision holds 61 clusters of spare cells, 671 cells in all,
+for a change of function made in metal alone (Specification, section 14).
+The base, the grade and the low-power derivative hold none. The spare list
+``views/eco79/spare_cells.tsv`` gives each spare's cluster, instance, cell,
+lower-left corner, orientation, tie cell and tie net, and is written by
+the ECO stage. Every spare input is tied to its cluster's ``LO`` net and
+every spare output is open. The tie cell's ``HI`` output is free.
+
+A fix takes, for each new gate, a spare of the needed kind from the list,
+usually the nearest to the pins that the gate joins. It disconnects the
+spare's inputs from the tie net, joins them and the output to the nets of
+the fix, and moves the sink pins that the fix takes over. The nets whose
+pins change, the tie net included, are then routed again, and the other
+wires stay. An antenna ratio is cured by a metal bridge or by one of the
+cluster's two spare diodes, never by a new cell. Every cell then stays in
+its place, fill included, and a stepping remakes only the layers that the
+new wires and contacts touch. Routed on met1 to met3, a fix changes the
+li1, mcon, met1, via, met2, via2 and met3 masks, since every new contact to
+a cell pin is an mcon with its li1 enclosure. The views of the fixed
+revision must then be written again, and its netlist proved against the
+changed RTL.
+
+A trial of the method, ``make eco-metal-trial``, made the lanes skip
+entries of weight zero with 9 spares from 5 clusters (Record 16). It is
+not delivered.
