@@ -801,6 +801,16 @@ pnr-route-image: $(PNR_DIR)/images/7_fix.png
 
 # Global-route congestion of the tree stage's layout, drawn by
 # OpenROAD's own router and heat map, which need its window system
+# The revision's spare clusters highlighted over its placement
+$(ECO_DIR)/images/spares.png: $(ECO_DEF) flow/spare_image.tcl
+	@mkdir -p $(@D) $(ECO_DIR)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DEF) IMAGE_FILE=$@ \
+	    openroad -no_init -gui -exit flow/spare_image.tcl > $(ECO_DIR)/logs/spare_image.log 2>&1 \
+	    || { tail -n 20 $(ECO_DIR)/logs/spare_image.log; exit 1; }
+
+.PHONY: pnr-eco-spare-image
+pnr-eco-spare-image: $(ECO_DIR)/images/spares.png
+
 $(PNR_DIR)/images/congestion.png: $(PNR_DIR)/5_cts.odb flow/congestion_image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(PNR_DIR)/5_cts.def IMAGE_FILE=$@ \
