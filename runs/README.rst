@@ -196,3 +196,13 @@ yet committed names the commit that first held them.
      - 0
      - 42,218 cells, 18 SRAM clock gates
      - Record 15
+   * - 16
+     - ``e5a92c3``, ``8faf3e4``
+     - spare clusters in the 79 MHz revision, its record run, the metal-only trial with its sign-off, and the release runs of release 1.4, all four configurations
+     - +1.65 at 12.658 ns (revision with spares); trial -1.51 at 12.658 ns; base, grade and derivative as 15
+     - 0 (trial: 46 endpoints)
+     - +0.05
+     - 0 edges worse than the base's below ``synapse_ram1`` (revision)
+     - 0
+     - 43,408 placed cells, 671 of them spare, diode and tie cells
+     - Record 16
