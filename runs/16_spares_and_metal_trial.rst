@@ -307,6 +307,14 @@ did so for these reasons.
 * ``record``: ``runs/signoff.csv`` holds no figures of the trial, which is
   not delivered and was never run with ``--record``.
 
+With the table corrected, ``make eco-metal-trial`` ran again on a clean
+checkout of ``1e5105f`` in 61 minutes and ended in::
+
+    SIGNOFF FAIL neuro_tile_eco79_trial (not signed off): 28 passed; failed: slack, electrical, record; not applicable: rebuilt, levels, faults
+
+Its frozen check passed all 10 items there, and the other checks gave
+the results of the first run.
+
 ``rebuilt`` had no view to compare, since the trial has no hand-off, and
 ``levels`` and ``faults`` had nothing to judge, as on the revision. Hold
 passed (+0.048 ns), and so did the static IR drop (0.926%) and power
@@ -409,10 +417,6 @@ power-eco79-window`` ran beside the first pair on ``8faf3e4``.
   against 29.31 fF, with a slew of 3.426 ns at ``spare_c24_o21ai/B1``).
   A metal-only change cannot resize them, and the trial used no spare
   buffer for them.
-* No whole sign-off run of the trial was made with its corrected frozen
-  table. The whole run's frozen check failed on the layers listed by
-  mistake, and the corrected table's frozen check passed alone
-  (section 5.5).
 * The revision's worst SRAM path classes were not read again, and the
   README gives release 1.3's figures for them.
 * ``frozen.except = ["spare*"]``, which was asked for, fails on the
