@@ -97,20 +97,10 @@ set tile_mode      func
 # Floorplan
 # ==================================================================
 
-# Fixed outline in um from the die origin, so that a change of cells
-# does not move it. The margins are 24 sites (11.04 um) west and east
-# and 4 rows (10.88 um) south and north.
-set die_area  {0 0 2910.88 2078.08}
-set core_area {11.04 10.88 2899.84 2067.20}
+# The outline, core, starting utilization, macro grid, channel shares,
+# pin file and placement density of each configuration stand in its
+# own settings file, sourced at the end of this file.
 
-# A make rule tries the floorplan on another core to show the
-# utilization check failing
-if {[info exists ::env(PNR_CORE_AREA)]} {
-    set core_area $::env(PNR_CORE_AREA)
-}
-
-# Cells, taps and macros after the scan swap over the core
-set target_utilization    0.45
 set utilization_tolerance 0.005
 
 # Placeable channel beside every macro face that carries pins, and
@@ -124,43 +114,11 @@ set flush_limit 14.0
 set sram_row_pitch  6.9
 set sram_top_offset 0.8
 
-# Macro columns from west to east. Macros are listed from north to
-# south with their orientation. MX turns port 1 (dout1) to the south
-# face, R0 keeps it on the north face, so the pairs below face each
-# other across the shared read channels. The channel between
-# accum_ram1 and accum_ram2 holds the write ports of both banks and
-# gets half the spare height of the centre column. The read channels
-# share the other half, since their horizontal tracks overflowed at
-# the 60 um minimum.
-set macro_columns {
-    west {
-        align  east
-        macros {axon_map_ram MX synapse_ram0 MX synapse_ram1 R0}
-        weight {0 1 1 2}
-    }
-    centre {
-        align  centre
-        macros {accum_ram0 MX accum_ram1 R0 accum_ram2 MX accum_ram3 R0}
-        weight {0 1 2 1 0}
-    }
-    east {
-        align  west
-        macros {state_ram0 MX state_ram1 R0}
-        weight {1 2 1}
-    }
-}
-
-# Share of the spare width for each vertical channel, west to east:
-# ingress and lookup, lanes and scatter, update pipelines and
-# profile table, egress
-set channel_weight {17 40 29 14}
-
 # ==================================================================
 # Pins
 # ==================================================================
 
-# Edge, layer and position of every signal pin
-set pin_order_file flow/pin_order.txt
+# The layout's settings name the pin order file (pin_order_file)
 set pin_depth      1.0
 
 # ==================================================================
@@ -190,15 +148,6 @@ set met5_pitch  27.20
 # Placement
 # ==================================================================
 
-# The rows hold about a tenth of their area in cells, so a low target
-# density costs little wire. At 0.55 the placer packed the mouth of
-# the write channel between accum_ram1 and accum_ram2 and global
-# routing overflowed there. A density of 0.30 and soft blockages 30 um
-# deep at the mouths of the channels between stacked macros cut the
-# overflow by three quarters. At 0.30 the accumulate loops of banks 0
-# and 1 still packed the west end of their read channel, whose edges
-# then overflowed by a track, and 0.25 spreads them (Record 8).
-set place_density  0.25
 set mouth_blockage 30.0
 
 # Depth of the fence for the dout0 capture registers along each face,
@@ -340,4 +289,28 @@ set path_reports {
     scatter_queues   {u_integrate.u_scatter.*}
     unpack_lanes     {u_integrate.g_lane*}
     synapse_fetch    {u_integrate.u_fetch.*}
+}
+
+# ==================================================================
+# Settings of the configuration
+# ==================================================================
+
+# flow/layouts/NAME.tcl holds the outline, core, starting utilization,
+# macro grid, channel shares, pin file and placement density of one
+# configuration, and may set any of the settings above again.
+# PNR_LAYOUT names it, and the base's is the default.
+set layout_name neuro_tile
+if {[info exists ::env(PNR_LAYOUT)] && $::env(PNR_LAYOUT) ne ""} {
+    set layout_name $::env(PNR_LAYOUT)
+}
+set layout_file flow/layouts/$layout_name.tcl
+if {![file exists $layout_file]} {
+    error "PNR_LAYOUT is '$layout_name', and $layout_file does not exist"
+}
+source $layout_file
+
+# A make rule tries the floorplan on another core to show the
+# utilization check failing
+if {[info exists ::env(PNR_CORE_AREA)]} {
+    set core_area $::env(PNR_CORE_AREA)
 }

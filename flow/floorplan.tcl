@@ -29,6 +29,8 @@ set core_size [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 
 puts $report [format "%-28s %12.2f x %.2f um" "die" [microns [expr {[$die xMax] - [$die xMin]}]] [microns [expr {[$die yMax] - [$die yMin]}]]]
 puts $report [format "%-28s %12.2f x %.2f um" "core" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}]]
+puts $report [format "%-28s %s" "settings" $layout_file]
+puts $report [format "%-28s %s" "pin order" $pin_order_file]
 
 # ==================================================================
 # Macro columns

@@ -15,7 +15,14 @@ set stage    $::env(CHECK_STAGE)
 # Targets
 # ==================================================================
 
-set target_utilization 0.45
+# Starting utilization of each configuration by the specification,
+# independent of the flow's settings
+set specified_utilization {neuro_tile 0.45 neuro_tile_compact 0.55}
+if {![dict exists $specified_utilization $::layout_name]} {
+    puts "FAIL  no specified utilization for the layout $::layout_name"
+    exit 1
+}
+set target_utilization [dict get $specified_utilization $::layout_name]
 set most_tolerance     0.01
 set target_aspect      1.4
 set least_channel      60.0
@@ -78,8 +85,9 @@ if {[info exists ::env(CHECK_MOVE_PIN)]} {
 # Settings of the flow
 # ==================================================================
 
+puts "info  layout settings                    $::layout_file, pins $::pin_order_file"
 result "setting utilization" \
-    [expr {$target_utilization == 0.45 && abs($::target_utilization - $target_utilization) < 1e-9
+    [expr {abs($::target_utilization - $target_utilization) < 1e-9
            && $::utilization_tolerance <= $most_tolerance}] \
     "$::target_utilization within $::utilization_tolerance"
 result "setting channel" [expr {$::channel_min >= $least_channel}] "$::channel_min um"
