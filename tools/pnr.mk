@@ -19,10 +19,17 @@ PNR_THREADS    := 4
 PNR_IMAGE      ?= $(PNR_DIR)/images/4_scan.png
 PNR_GDS        ?= build/neuro_tile.gds
 
-PNR_VIEWS      := $(foreach macro,$(SRAM_MACROS),$(foreach suffix,.lef .lib _slow.lib _fast.lib,$(PNR_SRAM_VIEWS)/$(macro)$(suffix)))
-PNR_COMMON     := flow/config.tcl flow/setup.tcl $(PNR_SDC) $(PNR_VIEWS)
+# The settings of one configuration: outline, core, starting
+# utilization, macro grid, channel shares, pin file and placement
+# density. The pin file is the one that the settings name.
+PNR_LAYOUT      ?= neuro_tile
+PNR_LAYOUT_FILE := flow/layouts/$(PNR_LAYOUT).tcl
+PNR_PINS        := $(shell sed -n 's/^set  *pin_order_file  *\([^ ]*\).*/\1/p' $(PNR_LAYOUT_FILE))
 
-export PNR_DIR PNR_NETLIST PNR_SDC PNR_SRAM_VIEWS
+PNR_VIEWS      := $(foreach macro,$(SRAM_MACROS),$(foreach suffix,.lef .lib _slow.lib _fast.lib,$(PNR_SRAM_VIEWS)/$(macro)$(suffix)))
+PNR_COMMON     := flow/config.tcl $(PNR_LAYOUT_FILE) flow/setup.tcl $(PNR_SDC) $(PNR_VIEWS)
+
+export PNR_DIR PNR_NETLIST PNR_SDC PNR_SRAM_VIEWS PNR_LAYOUT
 
 .PHONY: pnr-congestion-image
 .PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-scan pnr-image pnr-early \
@@ -63,9 +70,9 @@ PNR_REPAIR_PERIOD ?=
 PNR_RESET_TREE_BOUND ?=
 export PNR_REPAIR_PERIOD PNR_RESET_TREE_BOUND
 
-PNR_SETTINGS = $(PNR_THREADS) $(shell laypnr --version)$(if $(PNR_REPAIR_PERIOD), period $(PNR_REPAIR_PERIOD))$(if $(PNR_RESET_TREE_BOUND), reset bound $(PNR_RESET_TREE_BOUND))$(if $(filter-out typical,$(PNR_SRAM_TIMING)), sram views $(PNR_SRAM_TIMING))
+PNR_SETTINGS = layout $(PNR_LAYOUT) $(PNR_THREADS) $(shell laypnr --version)$(if $(PNR_REPAIR_PERIOD), period $(PNR_REPAIR_PERIOD))$(if $(PNR_RESET_TREE_BOUND), reset bound $(PNR_RESET_TREE_BOUND))$(if $(filter-out typical,$(PNR_SRAM_TIMING)), sram views $(PNR_SRAM_TIMING))
 
-PNR_FLOORPLAN_INPUTS := $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/pin_order.txt $(PNR_NETLIST)
+PNR_FLOORPLAN_INPUTS := $(PNR_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(PNR_PINS) $(PNR_NETLIST)
 PNR_PDN_INPUTS       := $(PNR_COMMON) flow/pdn.tcl $(PNR_DIR)/1_floorplan.odb
 PNR_PLACE_INPUTS     := $(PNR_COMMON) flow/place.tcl $(PNR_DIR)/2_pdn.odb
 PNR_SCAN_INPUTS      := $(PNR_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/3_place.odb
@@ -191,10 +198,10 @@ check-floorplan-fails: $(PNR_DIR)/4_scan.odb
 	then echo "check_floorplan.tcl passed a moved pin"; exit 1; \
 	else grep -E '^FAIL' $(PNR_DIR)/logs/check_moved_pin.log; fi
 
-# The floorplan on a core 46 um narrower than the fixed one, in a
-# folder of its own, must stop on the starting utilization
+# The floorplan on a core 46 um narrower than the configuration's, in
+# a folder of its own, must stop on the starting utilization
 UTILIZATION_FAILS_DIR  := $(PNR_DIR)/utilization_fails
-UTILIZATION_FAILS_CORE := 11.04 10.88 2853.84 2067.20
+UTILIZATION_FAILS_CORE := $(shell awk '/^set core_area/ { gsub(/[{}]/, ""); printf "%.2f %.2f %.2f %.2f", $$3, $$4, $$5 - 46, $$6 }' $(PNR_LAYOUT_FILE))
 UTILIZATION_FAILS_LOG  := $(UTILIZATION_FAILS_DIR)/logs/1_floorplan.log
 
 check-utilization-fails: $(PNR_FLOORPLAN_INPUTS)
@@ -300,7 +307,7 @@ HANDOFF_PERIOD     ?= 13.157
 HANDOFF_DIR        ?= $(PNR_DIR)/views
 HANDOFF_COMMIT_DIR ?= views/base
 
-HANDOFF_PINS    := $(shell sed -n 's/^set  *pin_order_file  *\([^ ]*\).*/\1/p' flow/config.tcl)
+HANDOFF_PINS    := $(PNR_PINS)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES   := func shift
 
@@ -386,7 +393,7 @@ $(HANDOFF_DIR)/neuro_tile_%.sdc: $(HANDOFF_STAMP) $(HANDOFF_SPEF)
 	$(call handoff_header,$@,$(HANDOFF_DB),#,)
 
 $(HANDOFF_DIR)/neuro_tile_pins.txt: $(HANDOFF_STAMP)
-	@test -n "$(HANDOFF_PINS)" || { echo "views: flow/config.tcl names no pin_order_file"; exit 1; }
+	@test -n "$(HANDOFF_PINS)" || { echo "views: $(PNR_LAYOUT_FILE) names no pin_order_file"; exit 1; }
 	cp $(HANDOFF_PINS) $@
 	$(call handoff_header,$@,$(HANDOFF_PINS),#,)
 
