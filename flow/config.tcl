@@ -150,6 +150,13 @@ set met5_pitch  27.20
 
 set mouth_blockage 30.0
 
+# Density cap, in percent, where the channels of two neighbouring
+# macro columns cross (cross_columns names them, none in the base),
+# reaching cross_reach um into the channels on both sides
+set cross_columns {}
+set cross_density 0
+set cross_reach   30.0
+
 # Depth of the fence for the dout0 capture registers along each face,
 # five rows. At three, the scan flops and their resizing left the
 # fence of the 1 kbyte macros too few sites.

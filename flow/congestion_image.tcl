@@ -19,6 +19,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# A clock net's non-default rule stopped the router's maze stage on
+# the compact tile (GRT-0183, heap underflow), and a second try in the
+# same session fails, so the map is made without the rules
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 global_route -allow_congestion
 
 gui::set_heatmap Routing rebuild

@@ -87,6 +87,13 @@ foreach inst $macros {
     }
 }
 
+# The channel crossings of the configuration, if any
+foreach crossing [channel_crossings] {
+    set region [lmap value $crossing {microns $value}]
+    lappend caps [create_blockage -region $region -max_density $cross_density]
+    puts "channel crossing cap $cross_density%: [format {%.1f %.1f %.1f %.1f} {*}$region]"
+}
+
 # The cells are placed again around the caps, which are then taken
 # away, because the taps under them fail the placement check.
 estimate_parasitics -placement

@@ -108,7 +108,19 @@ foreach inst [$block getInsts] {
 # Global placement
 # ==================================================================
 
+# Density caps where the channels of two macro columns cross, taken
+# away after placement, as the taps under them fail the check
+set crossing_caps {}
+foreach crossing [channel_crossings] {
+    set region [lmap value $crossing {microns $value}]
+    lappend crossing_caps [create_blockage -region $region -max_density $cross_density]
+    puts "channel crossing cap $cross_density%: [format {%.1f %.1f %.1f %.1f} {*}$region]"
+}
+
 global_placement -timing_driven -skip_io -density $place_density
+foreach cap $crossing_caps {
+    odb::dbBlockage_destroy $cap
+}
 
 # ==================================================================
 # SRAM port clock gates

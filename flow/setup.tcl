@@ -229,6 +229,54 @@ proc place_sram_clock_gates {} {
     }
 }
 
+# Crossings of the channels between the stacked macros of two
+# neighbouring columns, named by cross_columns: where a channel of one
+# column and a channel of the other share heights, the rectangle
+# between the columns at those heights, reaching cross_reach um into
+# both channels. An empty cross_columns gives none.
+proc channel_crossings {} {
+    if {[llength $::cross_columns] != 2} {
+        return {}
+    }
+    set halo  [dbu $::macro_halo]
+    set reach [dbu $::cross_reach]
+    set sides {}
+    foreach column $::cross_columns {
+        set boxes {}
+        foreach {name orient} [dict get $::macro_columns $column macros] {
+            foreach inst [$::block getInsts] {
+                if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])$name\[./\]" [$inst getName]]} {
+                    lappend boxes [$inst getBBox]
+                }
+            }
+        }
+        set gaps {}
+        set sorted [lsort -command {apply {{a b} {expr {[$b yMin] - [$a yMin]}}}} $boxes]
+        foreach upper [lrange $sorted 0 end-1] lower [lrange $sorted 1 end] {
+            lappend gaps [list [$lower yMax] [$upper yMin]]
+        }
+        set lx [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+        set ux [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+        lappend sides [list $lx $ux $gaps]
+    }
+    lassign $sides first second
+    if {[lindex $first 0] > [lindex $second 0]} {
+        lassign [list $second $first] first second
+    }
+    set crossings {}
+    foreach gap_a [lindex $first 2] {
+        foreach gap_b [lindex $second 2] {
+            set ly [expr {max([lindex $gap_a 0], [lindex $gap_b 0]) + $halo}]
+            set uy [expr {min([lindex $gap_a 1], [lindex $gap_b 1]) - $halo}]
+            if {$uy > $ly} {
+                lappend crossings [list [expr {[lindex $first 1] - $reach}] $ly \
+                                        [expr {[lindex $second 0] + $reach}] $uy]
+            }
+        }
+    }
+    return $crossings
+}
+
 # Every supply pin on the net of its kind, after global_connect
 proc check_supplies {} {
     set missing 0

@@ -16,13 +16,20 @@ set stage    $::env(CHECK_STAGE)
 # ==================================================================
 
 # Starting utilization of each configuration by the specification,
-# independent of the flow's settings
-set specified_utilization {neuro_tile 0.45 neuro_tile_compact 0.55}
-if {![dict exists $specified_utilization $::layout_name]} {
+# independent of the flow's settings. The compact tile's compared
+# arrangements share its figure.
+set specified_utilization {neuro_tile 0.45 neuro_tile_compact 0.55 compared/* 0.55}
+set target_utilization ""
+foreach {pattern figure} $specified_utilization {
+    if {[string match $pattern $::layout_name]} {
+        set target_utilization $figure
+        break
+    }
+}
+if {$target_utilization eq ""} {
     puts "FAIL  no specified utilization for the layout $::layout_name"
     exit 1
 }
-set target_utilization [dict get $specified_utilization $::layout_name]
 set most_tolerance     0.01
 set target_aspect      1.4
 set least_channel      60.0
