@@ -458,6 +458,28 @@ $(HANDOFF_BAD_LIB): $(HANDOFF_STAMP) $(HANDOFF_SDC) tests/handoff/slow_rc_view.t
 	    laypnr -no_init -threads $(PNR_THREADS) -exit tests/handoff/slow_rc_view.tcl > $(HANDOFF_CHECK_DIR)/slow_rc_view.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_CHECK_DIR)/slow_rc_view.log; exit 1; }
 
+# The views' pin order file against the views' abstract: every signal
+# pin on the file's edge, layer and position. PINS_CHECK_DIR may name
+# committed views. The same check with another configuration's pin
+# file (PINS_CHECK_WRONG) must fail.
+PINS_CHECK_DIR   ?= $(HANDOFF_DIR)
+PINS_CHECK_WRONG ?= flow/pin_order.txt
+PINS_CHECK_LOG   := $(CHECKS_DIR)/views_pins_wrong.log
+
+.PHONY: check-views-pins check-views-pins-fails
+
+check-views-pins:
+	python3 scripts/check_views_pins.py --lef $(PINS_CHECK_DIR)/neuro_tile.lef --pins $(PINS_CHECK_DIR)/neuro_tile_pins.txt
+
+check-views-pins-fails:
+	@mkdir -p $(dir $(PINS_CHECK_LOG))
+	@if python3 scripts/check_views_pins.py --lef $(PINS_CHECK_DIR)/neuro_tile.lef --pins $(PINS_CHECK_WRONG) \
+	    > $(PINS_CHECK_LOG) 2>&1; \
+	then echo "check-views-pins-fails: FAIL, the check passed $(PINS_CHECK_WRONG) against $(PINS_CHECK_DIR)/neuro_tile.lef"; exit 1; fi
+	@grep -E '^check_views_pins: FAIL, .* [1-9][0-9]* mismatches$$' $(PINS_CHECK_LOG) \
+	    || { tail -n 5 $(PINS_CHECK_LOG); echo "check-views-pins-fails: FAIL, the check stopped otherwise"; exit 1; }
+	@echo "check-views-pins-fails: PASS, the check failed $(PINS_CHECK_WRONG) against $(PINS_CHECK_DIR)/neuro_tile.lef"
+
 check-views-fails: $(HANDOFF_BAD_LIB)
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-views HANDOFF_CHECK_CORNERS=ff_n40C_1v95 \
 	    HANDOFF_CHECK_LIB=$(HANDOFF_BAD_LIB) HANDOFF_CHECK_TAG=_slow_rc; \
@@ -489,10 +511,10 @@ SPARE_EDGES   := $(PNR_DIR)/reports/congestion_core_edges.tsv
 SPARE_LIMIT   := 300
 SPARE_CHANNEL := 150
 
-$(SPARE_EDGES): $(PNR_DIR)/7_fix.odb scripts/congestion_edges.tcl scripts/route_again.tcl flow/config.tcl
+$(SPARE_EDGES): $(PNR_DIR)/7_fix.odb scripts/congestion_edges.tcl scripts/route_again.tcl flow/config.tcl $(PNR_LAYOUT_FILE)
 	@mkdir -p $(@D)
 	CONGESTION_DB=$(PNR_DIR)/7_fix.odb CONGESTION_TABLE=$@ CONGESTION_RING=0 \
-	CONGESTION_AREA="$$(sed -n 's/^set core_area *{\(.*\)}/\1/p' flow/config.tcl)" \
+	CONGESTION_AREA="$$(sed -n 's/^set core_area *{\(.*\)}/\1/p' $(PNR_LAYOUT_FILE))" \
 	    laypnr -no_init -threads $(PNR_THREADS) -exit scripts/congestion_edges.tcl > $(basename $@).log 2>&1 \
 	    || { tail -n 20 $(basename $@).log; rm -f $@; exit 1; }
 
@@ -544,6 +566,33 @@ endef
 
 $(eval $(call eco_rules,eco79,$(ECO_DIR),12.658,$(ECO_GDS),flow/spares.tcl $(SPARE_PLAN),ECO_SPARE_PLAN=$(SPARE_PLAN)))
 $(eval $(call eco_rules,eco95,$(ECO95_DIR),10.526,$(ECO95_GDS)))
+
+# The compact derivative's spare step: the ECO stage on its own routed
+# database at 12.658 ns, with clusters planned on its own DEF and core
+# route, at most 2% of its instances other than taps, fill and decap.
+# Its make calls carry the compact's settings (PNR_LAYOUT and PNR_DIR),
+# and the plan stops on any other layout.
+COMPACT_SPARE_DIR  ?= build/compact/spares
+COMPACT_SPARE_PLAN := $(COMPACT_SPARE_DIR)/spare_plan.tsv
+COMPACT_DEF        := $(COMPACT_SPARE_DIR)/neuro_tile_compact.def
+COMPACT_GDS        ?= build/neuro_tile_compact.gds
+COMPACT_BUDGET      = $(shell awk '/^COMPONENTS/ { inside = 1; next } /^END COMPONENTS/ { inside = 0 } \
+                          inside && /^ *- / && $$3 !~ /tapvpwrvgnd|fill_|decap_/ { count++ } \
+                          END { print int(count * 0.02) }' $(PNR_DIR)/neuro_tile.def)
+
+$(COMPACT_SPARE_PLAN): $(PNR_DIR)/neuro_tile.def $(SPARE_EDGES) scripts/spare_plan.py
+	@test "$(PNR_LAYOUT)" = neuro_tile_compact || { echo "compact spare plan: PNR_LAYOUT is $(PNR_LAYOUT)"; exit 1; }
+	@mkdir -p $(COMPACT_SPARE_DIR)/reports
+	python3 scripts/spare_plan.py plan --def $(PNR_DIR)/neuro_tile.def --edges $(SPARE_EDGES) \
+	    --limit $(SPARE_LIMIT) --channel-limit $(SPARE_CHANNEL) --budget $(COMPACT_BUDGET) \
+	    --plan $@ --report $(COMPACT_SPARE_DIR)/reports/spare_plan.rpt || { rm -f $@; exit 1; }
+
+$(eval $(call eco_rules,compact,$(COMPACT_SPARE_DIR),12.658,$(COMPACT_GDS),flow/spares.tcl $(COMPACT_SPARE_PLAN),ECO_SPARE_PLAN=$(COMPACT_SPARE_PLAN)))
+
+.PHONY: pnr-compact-spares pnr-compact-gds
+
+pnr-compact-spares: $(COMPACT_SPARE_DIR)/eco.odb
+pnr-compact-gds:    $(COMPACT_GDS)
 
 # One round at 10.5 ns with a limit of 0.01% of the base's instances
 # must stop on the limit, since repair makes more than 4 changes there
