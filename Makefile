@@ -48,11 +48,15 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 # checks, synthesis and netlist equivalence, the spare check of the
 # 79 MHz revision seen to fail without one cluster, and for the
 # metal-only trial the patch on a fresh copy, the testbench on the
-# patched copy, and its synthesis and equivalence.
+# patched copy, and its synthesis and equivalence, and for the compact
+# derivative its floorplan and placement with the floorplan check, the
+# moved pin and the narrower core seen to fail, and its committed
+# views' pin check with the base's pin file seen to fail.
 ci: function pnr check-floorplan-fails check-utilization-fails placed-equiv pnr-early \
     scan-shift scan-shift-fails reset-x reset-x-fails check-reset-timing check-reset-timing-fails \
     ring-pair ring-pair-fails workload-window workload-window-fails function-lp synth-lp equiv-lp \
-    spare-check spare-check-fails trial-rtl-check trial-function trial-equiv
+    spare-check spare-check-fails trial-rtl-check trial-function trial-equiv pnr-compact-place \
+    check-compact-pins
 	@echo "ci: $(words $^) passed, 0 failed"
 
 test: ci
@@ -99,28 +103,33 @@ views-eco-commit: pnr-eco
 
 # Spare clusters of the revision: every logic cell of its DEF within
 # the limit of a cluster, and the same check on that DEF with one
-# cluster taken out, which must fail
-SPARE_CHECK_DIR := build/spare_check
-SPARE_DROP      ?= c00
+# cluster taken out, which must fail. The compact derivative runs the
+# same rules on its own DEF and budget, with SPARE_CHECK_NEEDS empty.
+SPARE_CHECK_DIR    ?= build/spare_check
+SPARE_DROP         ?= c00
+SPARE_CHECK_DEF    ?= $(ECO_DEF)
+SPARE_CHECK_REPORT ?= $(ECO_DIR)/reports/spare_check.rpt
+SPARE_CHECK_NEEDS  ?= pnr-eco
+SPARE_BUDGET_ARG   ?=
+SPARE_CHECK_ARGS    = --limit $(SPARE_LIMIT) --channel-limit $(SPARE_CHANNEL) $(SPARE_BUDGET_ARG)
 
 .PHONY: spare-plan spare-check spare-check-fails
 
 spare-plan: $(SPARE_PLAN)
 	@tail -n 1 $(ECO_DIR)/reports/spare_plan.rpt
 
-spare-check: pnr-eco
-	python3 scripts/spare_plan.py check --def $(ECO_DEF) --limit $(SPARE_LIMIT) --channel-limit $(SPARE_CHANNEL) \
-	    --report $(ECO_DIR)/reports/spare_check.rpt
+spare-check: $(SPARE_CHECK_NEEDS)
+	python3 scripts/spare_plan.py check --def $(SPARE_CHECK_DEF) $(SPARE_CHECK_ARGS) --report $(SPARE_CHECK_REPORT)
 
-spare-check-fails: pnr-eco
+spare-check-fails: $(SPARE_CHECK_NEEDS)
 	@mkdir -p $(SPARE_CHECK_DIR)
 	awk -v drop=spare_$(SPARE_DROP)_ ' \
 	    NR == FNR { if (/^COMPONENTS/) inside = 1; if (/^END COMPONENTS/) inside = 0; \
 	                if (inside && index($$2, drop) == 1) removed++; next } \
 	    /^COMPONENTS/ { print "COMPONENTS", $$2 - removed, ";"; inside = 1; next } \
 	    /^END COMPONENTS/ { inside = 0 } \
-	    !(inside && index($$2, drop) == 1)' $(ECO_DEF) $(ECO_DEF) > $(SPARE_CHECK_DIR)/without_$(SPARE_DROP).def
-	@if python3 scripts/spare_plan.py check --def $(SPARE_CHECK_DIR)/without_$(SPARE_DROP).def --limit $(SPARE_LIMIT) --channel-limit $(SPARE_CHANNEL) \
+	    !(inside && index($$2, drop) == 1)' $(SPARE_CHECK_DEF) $(SPARE_CHECK_DEF) > $(SPARE_CHECK_DIR)/without_$(SPARE_DROP).def
+	@if python3 scripts/spare_plan.py check --def $(SPARE_CHECK_DIR)/without_$(SPARE_DROP).def $(SPARE_CHECK_ARGS) \
 	    --report $(SPARE_CHECK_DIR)/check.rpt > $(SPARE_CHECK_DIR)/check.log 2>&1; \
 	then echo "spare-check-fails: FAIL, the check passed the layout without cluster $(SPARE_DROP)"; exit 1; fi
 	@grep -E '^spare_plan: FAIL, .*over the limit' $(SPARE_CHECK_DIR)/check.log \
@@ -224,7 +233,76 @@ power-lp-run:
 views-lp-commit:
 	$(MAKE) views-commit $(LP_VIEWS) $(LP_SETTINGS)
 
-# The four configurations from the sources, each with its whole
+# The compact derivative: the base's netlist on the outline of
+# flow/layouts/neuro_tile_compact.tcl, closed at 12.658 ns on the corner
+# views of the SRAMs, in folders of its own, with spare clusters added
+# by the ECO stage on its routed database
+COMPACT_PERIOD   := 12.658
+COMPACT_DIR      := build/compact
+COMPACT_SETTINGS := PNR_LAYOUT=neuro_tile_compact PNR_DIR=$(COMPACT_DIR)/pnr CHECKS_DIR=$(COMPACT_DIR)/checks \
+                    PNR_GDS=$(COMPACT_DIR)/pnr/neuro_tile_compact_route.gds PNR_SRAM_TIMING=corner \
+                    PNR_REPAIR_PERIOD=$(COMPACT_PERIOD)
+COMPACT_SPARES   := $(COMPACT_DIR)/spares
+COMPACT_VIEWS    := HANDOFF_DB=$(COMPACT_SPARES)/eco.odb HANDOFF_SPEF_SLOW=$(COMPACT_SPARES)/eco_slow.spef \
+                    HANDOFF_SPEF_FAST=$(COMPACT_SPARES)/eco_fast.spef HANDOFF_PERIOD=$(COMPACT_PERIOD) \
+                    HANDOFF_DIR=$(COMPACT_SPARES)/views HANDOFF_COMMIT_DIR=views/compact
+COMPACT_CONFIG   := signoff/neuro_tile_compact.toml
+
+.PHONY: pnr-compact pnr-compact-place pnr-compact-image check-compact-pins spare-check-compact \
+        spare-check-compact-fails signoff-compact views-compact-commit
+
+# Floorplan to placement with the floorplan check on both, the moved
+# pin and the narrower core seen to fail, for CI
+pnr-compact-place:
+	$(MAKE) pnr check-floorplan-fails check-utilization-fails $(COMPACT_SETTINGS)
+
+# Every stage to the spare step and its GDS
+pnr-compact:
+	$(MAKE) pnr-fix check-floorplan pnr-compact-spares pnr-compact-gds sram-signoff-views $(COMPACT_SETTINGS)
+
+pnr-compact-image:
+	$(MAKE) pnr-image pnr-congestion-image $(COMPACT_SETTINGS)
+
+COMPACT_SPARE_CHECK := SPARE_CHECK_NEEDS= SPARE_CHECK_DEF=$(COMPACT_SPARES)/neuro_tile_compact.def \
+                       SPARE_CHECK_REPORT=$(COMPACT_SPARES)/reports/spare_check.rpt \
+                       SPARE_CHECK_DIR=$(COMPACT_DIR)/spare_check 'SPARE_BUDGET_ARG=--budget $$(COMPACT_BUDGET)'
+
+spare-check-compact:
+	$(MAKE) spare-check $(COMPACT_SPARE_CHECK) $(COMPACT_SETTINGS)
+
+spare-check-compact-fails:
+	$(MAKE) spare-check-fails $(COMPACT_SPARE_CHECK) $(COMPACT_SETTINGS)
+
+# The compact from the sources: every stage, the equivalence of its
+# netlist with the RTL, the shift simulation of every chain, the reset
+# timing on its database, its spares' reach and the bad-input run, the
+# views with their read-back and pin check, the base's pin file seen to
+# fail against them, then the whole sign-off run. The four-state reset
+# simulation and the two tiles on the ring run on the RTL and the
+# synthesized netlist, which are the base's.
+signoff-compact: pnr-compact
+	$(MAKE) equiv EQUIV_NETLIST=$(COMPACT_SPARES)/eco.v $(COMPACT_SETTINGS)
+	$(MAKE) scan-shift SCAN_NETLIST=$(COMPACT_SPARES)/eco.v SCAN_REPORT=$(COMPACT_DIR)/pnr/reports/4_scan_chains.rpt \
+	    $(COMPACT_SETTINGS)
+	$(MAKE) check-reset-timing RESET_TIMING_DB=$(COMPACT_SPARES)/eco.odb \
+	    RESET_TIMING_SPEF="$(COMPACT_SPARES)/eco_slow.spef $(COMPACT_SPARES)/eco_fast.spef" \
+	    RESET_TIMING_PERIOD=$(COMPACT_PERIOD) RESET_TIMING_LOG=$(COMPACT_SPARES)/reports/check_reset_timing.log \
+	    $(COMPACT_SETTINGS)
+	$(MAKE) spare-check-compact spare-check-compact-fails
+	$(MAKE) views check-views check-views-pins check-views-pins-fails $(COMPACT_VIEWS) $(COMPACT_SETTINGS)
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS)
+
+# The committed views' pin file against their abstract, and the base's
+# pin file against the same abstract, which must fail
+check-compact-pins:
+	$(MAKE) check-views-pins check-views-pins-fails PINS_CHECK_DIR=views/compact PINS_CHECK_WRONG=flow/pin_order.txt \
+	    $(COMPACT_SETTINGS)
+
+views-compact-commit:
+	$(MAKE) views-commit $(COMPACT_VIEWS) $(COMPACT_SETTINGS)
+	cp $(COMPACT_SPARES)/reports/spare_cells.tsv views/compact/
+
+# The five configurations from the sources, each with its whole
 # sign-off, one after another. Three sign-off runs side by side have
 # run out of memory, so runs made by hand go at most two at a time.
-signoff-all: signoff signoff-eco signoff-eco95 signoff-lp
+signoff-all: signoff signoff-eco signoff-eco95 signoff-lp signoff-compact
