@@ -273,6 +273,30 @@ spare-check-compact:
 spare-check-compact-fails:
 	$(MAKE) spare-check-fails $(COMPACT_SPARE_CHECK) $(COMPACT_SETTINGS)
 
+# The compared arrangements of the compact (flow/layouts/compared), each
+# laid out to the route stage in its own folder, with its half-cycle
+# SRAM reads, its channel fill and one table of them all
+COMPARED      := $(sort $(basename $(notdir $(wildcard flow/layouts/compared/*.tcl))))
+COMPARED_DIR  := build/compared
+COMPARED_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                 $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
+
+.PHONY: compare-compact
+
+compare-compact: $(foreach name,$(COMPARED),compare-compact-$(name))
+	python3 scripts/compare_arrangements.py --out $(COMPARED_DIR)/comparison.txt \
+	    $(foreach name,$(COMPARED),$(COMPARED_DIR)/$(name)/pnr)
+
+compare-compact-%: FORCE
+	$(MAKE) pnr-route PNR_LAYOUT=compared/$* PNR_DIR=$(COMPARED_DIR)/$*/pnr PNR_SRAM_TIMING=corner \
+	    PNR_REPAIR_PERIOD=$(COMPACT_PERIOD)
+	$(MAKE) sram-paths PNR_DIR=$(COMPARED_DIR)/$*/pnr PNR_SRAM_TIMING=corner \
+	    SRAM_PATHS_DB=$(COMPARED_DIR)/$*/pnr/6_route.odb SRAM_PATHS_SPEF_SLOW=$(COMPARED_DIR)/$*/pnr/6_route.spef \
+	    SRAM_PATHS_SPEF_FAST=$(COMPARED_DIR)/$*/pnr/6_route.spef SRAM_PATHS_PERIOD=$(COMPACT_PERIOD) SRAM_PATHS_MODES=func
+	python3 scripts/channel_areas.py --def $(COMPARED_DIR)/$*/pnr/5_cts.def --lef $(COMPARED_LEFS) \
+	    --density $$(sed -n 's/^set place_density *//p' flow/layouts/compared/$*.tcl) \
+	    --report $(COMPARED_DIR)/$*/pnr/reports/channel_areas.txt
+
 # The compact from the sources: every stage, the equivalence of its
 # netlist with the RTL, the shift simulation of every chain, the reset
 # timing on its database, its spares' reach and the bad-input run, the
