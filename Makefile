@@ -247,9 +247,10 @@ COMPACT_VIEWS    := HANDOFF_DB=$(COMPACT_SPARES)/eco.odb HANDOFF_SPEF_SLOW=$(COM
                     HANDOFF_SPEF_FAST=$(COMPACT_SPARES)/eco_fast.spef HANDOFF_PERIOD=$(COMPACT_PERIOD) \
                     HANDOFF_DIR=$(COMPACT_SPARES)/views HANDOFF_COMMIT_DIR=views/compact
 COMPACT_CONFIG   := signoff/neuro_tile_compact.toml
+COMPACT_READ_BACK := $(COMPACT_SPARES)/views/check/read_back.status
 
 .PHONY: pnr-compact pnr-compact-place pnr-compact-image check-compact-pins spare-check-compact \
-        spare-check-compact-fails signoff-compact views-compact-commit
+        spare-check-compact-fails signoff-compact views-compact-commit power-compact-window
 
 # Floorplan to placement with the floorplan check on both, the moved
 # pin and the narrower core seen to fail, for CI
@@ -300,8 +301,11 @@ compare-compact-%: FORCE
 # The compact from the sources: every stage, the equivalence of its
 # netlist with the RTL, the shift simulation of every chain, the reset
 # timing on its database, its spares' reach and the bad-input run, the
-# views with their read-back and pin check, the base's pin file seen to
-# fail against them, then the whole sign-off run. The four-state reset
+# views with their pin check and the base's pin file seen to fail
+# against them, their read-back, then the whole sign-off run. The
+# read-back misses its 20 ps bound on one hold slack at ss (an open miss,
+# see the README); the sign-off run is made all the same, and the target
+# fails after it. The four-state reset
 # simulation and the two tiles on the ring run on the RTL and the
 # synthesized netlist, which are the base's.
 signoff-compact: pnr-compact
@@ -313,14 +317,23 @@ signoff-compact: pnr-compact
 	    RESET_TIMING_PERIOD=$(COMPACT_PERIOD) RESET_TIMING_LOG=$(COMPACT_SPARES)/reports/check_reset_timing.log \
 	    $(COMPACT_SETTINGS)
 	$(MAKE) spare-check-compact spare-check-compact-fails
-	$(MAKE) views check-views check-views-pins check-views-pins-fails $(COMPACT_VIEWS) $(COMPACT_SETTINGS)
+	$(MAKE) views check-views-pins check-views-pins-fails $(COMPACT_VIEWS) $(COMPACT_SETTINGS)
+	@if $(MAKE) check-views $(COMPACT_VIEWS) $(COMPACT_SETTINGS); then echo passed > $(COMPACT_READ_BACK); \
+	else echo failed > $(COMPACT_READ_BACK); echo "signoff-compact: the views' read-back failed, the sign-off run goes on"; fi
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS)
+	@grep -qx passed $(COMPACT_READ_BACK) \
+	    || { echo "signoff-compact: FAIL, the views' read-back failed, see $(COMPACT_SPARES)/views/check"; exit 1; }
 
 # The committed views' pin file against their abstract, and the base's
 # pin file against the same abstract, which must fail
 check-compact-pins:
 	$(MAKE) check-views-pins check-views-pins-fails PINS_CHECK_DIR=views/compact PINS_CHECK_WRONG=flow/pin_order.txt \
 	    $(COMPACT_SETTINGS)
+
+# Power of the compact over the spike window, in its own output folder,
+# beside the whole run of its sign-off
+power-compact-window:
+	signoff run signoff/neuro_tile_compact_window.toml --only power --out build/measure/compact_window
 
 views-compact-commit:
 	$(MAKE) views-commit $(COMPACT_VIEWS) $(COMPACT_SETTINGS)
