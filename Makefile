@@ -261,8 +261,17 @@ pnr-compact-place:
 pnr-compact:
 	$(MAKE) pnr-fix check-floorplan pnr-compact-spares pnr-compact-gds sram-signoff-views $(COMPACT_SETTINGS)
 
+# The routed compact with its spares, and the congestion map of its
+# tree stage's global route
+COMPACT_IMAGE := $(COMPACT_SPARES)/images/neuro_tile_compact.png
+
 pnr-compact-image:
-	$(MAKE) pnr-image pnr-congestion-image $(COMPACT_SETTINGS)
+	@mkdir -p $(dir $(COMPACT_IMAGE)) $(COMPACT_SPARES)/logs
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(COMPACT_SPARES)/neuro_tile_compact.def IMAGE_FILE=$(COMPACT_IMAGE) \
+	    PNR_LAYOUT=neuro_tile_compact openroad -no_init -exit flow/image.tcl > $(COMPACT_SPARES)/logs/image.log 2>&1 \
+	    || { tail -n 20 $(COMPACT_SPARES)/logs/image.log; exit 1; }
+	@test -s $(COMPACT_IMAGE) || { echo "$(COMPACT_IMAGE): no picture written"; exit 1; }
+	$(MAKE) pnr-congestion-image $(COMPACT_SETTINGS)
 
 COMPACT_SPARE_CHECK := SPARE_CHECK_NEEDS= SPARE_CHECK_DEF=$(COMPACT_SPARES)/neuro_tile_compact.def \
                        SPARE_CHECK_REPORT=$(COMPACT_SPARES)/reports/spare_check.rpt \
@@ -282,7 +291,18 @@ COMPARED_DIR  := build/compared
 COMPARED_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
                  $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro).lef)
 
-.PHONY: compare-compact
+.PHONY: compare-compact channel-areas
+
+# Cell area and fill of each channel of a configuration's stage DEF, at
+# its placement density: the base's placed DEF for the compact's channel
+# table, make channel-areas $(COMPACT_SETTINGS) CHANNEL_STAGE=5_cts for
+# the compact's own
+CHANNEL_STAGE ?= 4_scan
+
+channel-areas:
+	python3 scripts/channel_areas.py --def $(PNR_DIR)/$(CHANNEL_STAGE).def --lef $(COMPARED_LEFS) \
+	    --density $$(sed -n 's/^set place_density *//p' $(PNR_LAYOUT_FILE)) \
+	    --report $(PNR_DIR)/reports/channel_areas_$(CHANNEL_STAGE).txt
 
 compare-compact: $(foreach name,$(COMPARED),compare-compact-$(name))
 	python3 scripts/compare_arrangements.py --out $(COMPARED_DIR)/comparison.txt \
@@ -318,7 +338,7 @@ signoff-compact: pnr-compact
 	    $(COMPACT_SETTINGS)
 	$(MAKE) spare-check-compact spare-check-compact-fails
 	$(MAKE) views check-views-pins check-views-pins-fails $(COMPACT_VIEWS) $(COMPACT_SETTINGS)
-	@if $(MAKE) check-views $(COMPACT_VIEWS) $(COMPACT_SETTINGS); then echo passed > $(COMPACT_READ_BACK); \
+	@if $(MAKE) -k check-views $(COMPACT_VIEWS) $(COMPACT_SETTINGS); then echo passed > $(COMPACT_READ_BACK); \
 	else echo failed > $(COMPACT_READ_BACK); echo "signoff-compact: the views' read-back failed, the sign-off run goes on"; fi
 	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS)
 	@grep -qx passed $(COMPACT_READ_BACK) \
