@@ -515,3 +515,56 @@ that each row names.
        cures antennas by metal bridges or a spare diode, never a new cell.
      - The trial's antenna check and its ``frozen`` check with the base
        layers kept (Record 16, section 5)
+
+The compact derivative (the settings per configuration, its floorplan,
+pin file and views pin check, its spare step, its sign-off configuration
+and the runs of Record 17) was checked by the tests and runs that each row
+names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R40
+     - The scatter queues do not fit in the channel between the bank
+       columns, and spill into the channel mouths where the base
+       overflowed.
+     - High
+     - Fixed. Each channel's cell area was worked out from the base's
+       placed DEF (``scripts/channel_areas.py``), eight arrangements were
+       laid out to global route on the base's layer adjustments, among
+       them one with a wide lane channel of 268 um beside the west column,
+       and the crossings of the bank block's channels get a density cap of
+       10%. The chosen arrangement gives the lane channel 184 um and the
+       bank block's channel 198 um. Its tightest area is 107%, against the
+       base's 105%: that target is missed, and listed.
+     - ``make compare-compact`` and its table (Record 17, sections 2 and
+       3); the compact's route stage
+   * - R41
+     - The floorplan stage and the floorplan check are fixed to the base's
+       45% outline.
+     - Medium
+     - Fixed. Each configuration's die, core, target, macro grid, channel
+       shares, pin file and placement density stand in
+       ``flow/layouts/NAME.tcl``, named by ``PNR_LAYOUT``; the floorplan
+       check holds its own table of targets, and the utilization check's
+       bad input is each configuration's own core made narrower.
+     - ``make check-floorplan`` on the base and the compact, ``make
+       pnr-compact-place`` with ``check-utilization-fails`` in CI, and the
+       byte comparison of the released configurations (Record 17, section
+       1)
+   * - R42
+     - The compact's hand-off would carry the base's pin order file and
+       still pass.
+     - Medium
+     - Fixed. The settings' ``pin_order_file`` is the floorplan's input
+       and the views' pin view, and ``scripts/check_views_pins.py`` checks
+       that view pin by pin against the views' abstract.
+     - ``make check-views-pins`` and ``make check-views-pins-fails`` with
+       the base's file, in ``make signoff-compact`` and, on the committed
+       views, in CI (Record 17, section 6)

@@ -395,8 +395,8 @@ model the functional mode only.
 9. Revisions
 ============
 
-The tile is delivered in two revisions, one speed grade and one low-power
-derivative, as given below.
+The tile is delivered in two revisions, one speed grade, one low-power
+derivative and one compact derivative, as given below.
 
 ========  ==================  ===================================  ==========================
 Revision  Core clock          Made by                              For
@@ -410,6 +410,9 @@ Grade     95 MHz (10.526 ns)  Timing ECO on the routed base, 13    A mesh at 95 
 Low       79 MHz (12.658 ns)  The whole flow with the SRAM port    The stepping after the
 power                         clocks gated, a new layout on the    first tapeout, at 76 or
                               same outline, pins and floorplan     79 MHz
+Compact   79 MHz (12.658 ns)  The whole flow on the base's         A cost-down die, 18.5%
+                              netlist, a smaller outline and its   smaller a tile
+                              own pins, with 47 spare clusters
 ========  ==================  ===================================  ==========================
 
 The ECO resizes, adds and moves standard cells only, so all three share
@@ -454,3 +457,80 @@ changed RTL.
 A trial of the method, ``make eco-metal-trial``, made the lanes skip
 entries of weight zero with 9 spares from 5 clusters (Record 16). It is
 not delivered.
+
+11. Compact derivative
+======================
+
+The compact derivative (``neuro_tile_compact``) is the base's netlist laid
+out on a smaller outline, closed at 12.658 ns with the 79 MHz budgets of
+section 6 (Specification, section 15). Its ports and their behaviour are
+the base's; its outline, pin positions, supply feed points, clock tree and
+views are its own, under ``views/compact``. It is not a drop-in for the
+base's footprint.
+
+11.1 Outline
+------------
+
+The die is 2627.52 um wide and 1876.80 um tall (4.931 mm2, 1.4 to 1), and
+its core runs from (11.04, 10.88) um to (2616.48, 1865.92) um. Each compact
+tile takes 1.118 mm2 less die than a base tile, 8.94 mm2 for the eight. The tile routes on met1 to
+met5, with met5 as its top layer.
+
+11.2 Pins
+---------
+
+The pin order is ``flow/pin_order_compact.txt``, handed over as
+``views/compact/neuro_tile_pins.txt``. Every pin keeps the base's edge,
+layer and order, and the pins of a group keep their spacing. The positions
+are these.
+
+====================  ======  =====  =============================  ============================
+Group                 Edge    Layer  Base (um)                      Compact (um)
+====================  ======  =====  =============================  ============================
+West and east mesh    west,   met3   949.62 to 1129.14              848.98 to 1028.50
+(34 each)             east
+``scan_in[0]``,       north   met2   204.93, 208.61                 185.15, 188.83
+``scan_out[0]``
+``scan_in[1]``,       north   met2   621.23, 624.91                 560.97, 564.65
+``scan_out[1]``
+Ring input (9)        north   met2   829.61 to 859.05               748.65 to 778.09
+``scan_in[2]``,       north   met2   1037.53, 1041.21               936.33, 940.01
+``scan_out[2]``
+Clocks, resets,       north   met2   1327.79 to 1349.87             1198.53 to 1220.61
+``scan_en``, chain 7
+``scan_in[3]``,       north   met2   1570.21, 1573.89               1417.49, 1421.17
+``scan_out[3]``
+``scan_in[4]``,       north   met2   1869.67, 1873.35               1687.51, 1691.19
+``scan_out[4]``
+Ring output (9)       north   met2   2051.83 to 2081.27             1852.19 to 1881.63
+``scan_in[5]``,       north   met2   2285.97, 2289.65               2063.33, 2067.01
+``scan_out[5]``
+``scan_in[6]``,       north   met2   2702.27, 2705.95               2439.15, 2442.83
+``scan_out[6]``
+====================  ======  =====  =============================  ============================
+
+The west and east groups are centred on the compact's edges and each west
+pin faces its east pin at one height, so compact tiles and their mesh
+routers abut in a row without a jog, as base tiles do; a compact tile and a
+base tile do not. The ring input stays over the west half and the ring
+output over the east half. The pin view is checked pin by pin against the
+abstract (``make check-views-pins``), and the base's pin file fails that
+check against the compact's abstract.
+
+11.3 Supply feed points
+-----------------------
+
+The base's feed points lie off the compact's die. The chip grid joins the
+compact tile on its outermost met5 straps of each net, at five points per
+strap, 500 um apart and centred on the die, at x = 313.76, 813.76,
+1313.76, 1813.76 and 2313.76 um: VPWR on the straps at y = 1860.48 and
+38.08 um, VGND on those at y = 1846.88 and 24.48 um. Static IR drop is
+signed off from these points with 8 mW added to each SRAM.
+
+11.4 Spares
+-----------
+
+The compact holds 47 spare clusters, 517 cells, listed in
+``views/compact/spare_cells.tsv`` with the columns of section 10, and
+takes a metal fix as the 79 MHz revision does.
+

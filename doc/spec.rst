@@ -1152,3 +1152,180 @@ if any cell is added, removed or moved. The routed netlist is proved
 against the patched copy, and the layers changed are listed by
 ``scripts/def_layer_changes.py``. A change so made remakes the li1, mcon,
 met1, via, met2, via2 and met3 masks.
+
+15. Compact derivative
+======================
+
+The derivative ``neuro_tile_compact`` lays out the base's synthesized
+netlist (the frozen RTL without defines) on an outline set for a starting
+utilization of 55%, so that each of the chip's eight tiles takes less die.
+Its ports, pins' edges, layers and orders, function and power grid layers
+are the base's. It is closed at 12.658 ns (79 MHz), the stepping's rate, in
+both modes, with the port budgets at 45% of that period (5.696 ns), and
+times the SRAMs on their estimated slow and fast views (section 9.4) in
+every stage. The base, the 79 MHz revision, the 95 MHz grade and the
+low-power derivative are not changed by it.
+
+15.1 Outline and utilization
+----------------------------
+
+The formula of section 8.1 with the target of 55% gives, with the base's
+netlist figures (the compact lays out the same netlist)::
+
+   A = (C + M - t H) / (0.55 - t)
+     = (0.3355 + 2.2794 - 0.0164 x 2.3914) / (0.55 - 0.0164) = 4.8270 mm2
+
+An outline 1.4 times as wide as tall with the base's margins of 24 sites
+(11.04 um) and 4 rows (10.88 um) that holds this core is 5,712 sites wide
+and 690 rows tall, which is exactly 1.4 to 1.
+
+=================================================  ============
+Item                                               Value
+=================================================  ============
+Die                                                2627.52 x 1876.80 um
+Die area                                           4.9313 mm2
+Core, from (11.04, 10.88) to (2616.48, 1865.92)    2605.44 x 1855.04 um
+Core area as fixed                                 4.8332 mm2
+Core area for 55% (A)                              4.8270 mm2
+Cells, taps and macros over the core               55.06%
+Die area against the base's 6.049 mm2              -18.5%
+=================================================  ============
+
+The locked die area goal is 4.88e6 to 4.97e6 um2, and the floorplan stage
+and the project's floorplan check hold the starting utilization to 55%
+within 0.5%. The starting utilization is measured as for the base, on the
+database after the scan swap and tap insertion, before placement repair.
+
+15.2 Settings per configuration
+-------------------------------
+
+The die, core, target utilization, macro grid, channel shares, pin file and
+placement density of a configuration stand in one settings file,
+``flow/layouts/NAME.tcl``, which the flow's settings source last, so that it
+may also set any shared setting again. The make variable ``PNR_LAYOUT``
+names it (``neuro_tile`` by default, which the base, the revision, the grade
+and the low-power derivative share); it joins every stage's stamp, and the
+pin file that it names is the floorplan's input and the hand-off's pin view.
+The floorplan check takes each configuration's utilization from its own
+table (45% for the base, 55% for the compact and its compared
+arrangements), not from the flow's settings. The bad-input run of the
+utilization check makes the configuration's own core 46 um narrower.
+
+15.3 Macro grid
+---------------
+
+The base's bank column needs about 2,010 um of core height, and the compact
+core is 1,855 um tall. The macros therefore stand in three columns of
+683.10 um and three rows. The west column is the base's (``axon_map_ram``
+MX, ``synapse_ram0`` MX, ``synapse_ram1`` R0), with the ingress between it
+and the west pins. The four banks form a two-by-two block in the centre and
+east columns, each pair facing across one read channel (port 1 of
+``accum_ram0`` and ``accum_ram2`` on their south faces, of ``accum_ram1``
+and ``accum_ram3`` on their north faces), which runs across both columns.
+The state SRAMs form the south row in R0, with port 1 towards the update
+channel under the bank block; the write faces of ``accum_ram1`` and
+``accum_ram3`` face the same channel, so it gets no write-channel cap. The
+1 kbyte state SRAMs stand at the outer edges of their columns, which leaves
+203 um beside each of them for the update pipelines. No macro is turned by
+a quarter, so the met4 straps meet the macro rings as in the base.
+
+=================  ======  =====================  ============================
+Macro              Orient  Lower left (um)        Faces towards
+=================  ======  =====================  ============================
+``axon_map_ram``   MX      (294.40, 1397.30)      north edge, ingress
+``synapse_ram0``   MX      (91.08, 764.16)        synapse read channel (south)
+``synapse_ram1``   R0      (91.08, 129.36)        synapse read channel (north)
+``accum_ram0``     MX      (958.18, 1323.06)      bank read channel (south)
+``accum_ram1``     R0      (958.18, 715.86)       bank read channel (north)
+``accum_ram2``     MX      (1839.54, 1323.06)     bank read channel (south)
+``accum_ram3``     R0      (1839.54, 715.86)      bank read channel (north)
+``state_ram0``     R0      (958.18, 127.70)       update channel (north)
+``state_ram1``     R0      (2042.86, 127.70)      update channel (north)
+=================  ======  =====================  ============================
+
+Each vertical channel gets its minimum (66 um at the core edges, 72 um
+between columns) and a share of the 280.14 um left over; each column's
+horizontal channels likewise share its spare height, and each SRAM top edge
+sits 0.8 um above a multiple of 6.9 um. Every face with pins keeps at least
+60 um of placeable channel besides its 6 um halo; the narrowest is 65.1 um,
+north of ``axon_map_ram``.
+
+==================  =====  ==========  ==============================================
+Vertical channel    Share  Width (um)  Contents
+==================  =====  ==========  ==============================================
+West                5%     80.04       Ingress, west pins
+Lane                40%    184.00      Fetch word buffer, unpack lanes, scatter queues
+Bank block          45%    198.26      Scatter queue heads, accumulate loops, update
+East                10%    93.84       Egress, east pins
+==================  =====  ==========  ==============================================
+
+=================================  =====  ===========  ==============================
+Horizontal channel                 Share  Height (um)  Contents
+=================================  =====  ===========  ==============================
+North of ``axon_map_ram``          0      71.12        Axon map port 0
+Axon map to ``synapse_ram0``       2/5    216.60       Lookup, fetch
+Synapse read channel               2/5    218.26       Fetch capture, lane entry
+South of ``synapse_ram1``          1/5    118.48       Synapse port 0
+North of the bank block            1/6    126.32       Bank port 0 (banks 0, 2), ring
+Bank read channel                  2/6    190.66       Accumulate loops
+Update channel                     2/6    190.66       Update pipelines, profile table
+South of the state SRAMs           1/6    116.82       State port 0
+=================================  =====  ===========  ==============================
+
+Where the bank read channel and the update channel cross the channel
+between the two bank columns, a density cap of 10% reaches 30 um into the
+channels on both sides while cells are placed, so that the mouths where
+those channels meet are not filled. The face strips, the write-channel cap
+and the mouth blockages of section 8 apply as in the base. The placement
+density is 0.30: about a fifth of the compact's row area holds cells,
+against a tenth in the base's, and at 0.25 the placer spread the queues so
+that the core reset tree missed its bound.
+
+The arrangement was chosen from eight compared at global route
+(``flow/layouts/compared``, ``make compare-compact``), among them one with a
+wide lane channel of 268 um beside the west column, which left the bank
+block's channel at 100 um and overflowed there. Their figures are in
+Record 17.
+
+15.4 Pins
+---------
+
+The compact has its own pin order file, ``flow/pin_order_compact.txt``,
+made by ``scripts/compact_pins.py`` from the base's. Every pin keeps its
+edge, layer and order. The west and east groups move 100.64 um (148 met3
+tracks) down, so that they stay centred on the compact's edges (mean 938.74
+um against the edge's middle at 938.40 um) and each west pin faces its east
+pin at the same height; compact tiles and their routers abut without a
+jog. Each north group keeps its spacing, and its first pin moves to the
+base's position scaled by the ratio of the die widths, on the met2 grid:
+the ring input over the west half (748.65 to 778.09 um) and the ring output
+over the east half (1852.19 to 1881.63 um). The hand-off's pin view is the
+file that the settings name, and ``make check-views-pins`` checks it pin by
+pin against the views' abstract LEF; with the base's file the same check
+fails (``make check-views-pins-fails``).
+
+15.5 Clock tree, power grid, scan and spares
+--------------------------------------------
+
+The compact builds its own trees as the base does (section 8), with the
+SRAM clock pins balanced to the flops and the tree builder's skew bound of
+0.15 ns; the tree and routing stages report each SRAM clock pin against the
+flops' mean and the flops' spread. The power grid keeps the base's layers,
+pitches and strap widths (section 11) on the new outline. The chip grid
+joins the tile at five points per rail on each of its outermost met5
+straps of each net, 500 um apart and centred on the die: VPWR on the straps
+at y = 1860.48 and 38.08 um, VGND at 1846.88 and 24.48 um, at x = 313.76,
+813.76, 1313.76, 1813.76 and 2313.76 um. Static IR drop is judged from
+these points with 8 mW added to each SRAM, within 3% per rail.
+
+Scan is stitched by location after global placement into the base's
+chains, seven on ``clk`` and one on ``ring_clk`` (section 10).
+
+The compact is a new die whose later stepping must take a late fix in
+metal alone, so it carries spare clusters by the rules of section 14: the
+plan script runs on its own routed DEF and core-wide global route, every
+logic cell within 300 um of wire of a cluster and within 150 um in the
+lane channel and the synapse read channel, combinational cells only, at
+most 2% of its own instances other than taps, fill and decap. The ECO
+stage places them on the routed database at 12.658 ns; it changes nothing
+else where timing is met.
