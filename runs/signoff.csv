@@ -14,6 +14,21 @@ neuro_tile,setup_slack_ns,1.92092
 neuro_tile,synth_cells,25610
 neuro_tile,timed_endpoints,45063
 neuro_tile,wire_length_um,3.50158e+06
+neuro_tile_compact,bench_sweep_cycles,270
+neuro_tile_compact,bench_updates_per_cycle,3.723
+neuro_tile_compact,cell_area_um2,493122
+neuro_tile_compact,core_area_um2,4.8332e+06
+neuro_tile_compact,die_area_um2,4.93133e+06
+neuro_tile_compact,excepted_endpoints,16274
+neuro_tile_compact,exceptions,10
+neuro_tile_compact,hold_slack_ns,0.049346
+neuro_tile_compact,max_delays_ns,12.658
+neuro_tile_compact,period_ns,12.658
+neuro_tile_compact,power_mw,132.973
+neuro_tile_compact,setup_slack_ns,2.54687
+neuro_tile_compact,synth_cells,25610
+neuro_tile_compact,timed_endpoints,45053
+neuro_tile_compact,wire_length_um,3.63183e+06
 neuro_tile_eco79,bench_sweep_cycles,270
 neuro_tile_eco79,bench_updates_per_cycle,3.723
 neuro_tile_eco79,cell_area_um2,491249
