@@ -176,6 +176,15 @@ its own report) where it reported 375 ps on the base, and built a tree of
 the base's (0.332 against 0.328 ns), and every SRAM clock pin lies within
 0.108 ns of the flops' mean after routing, inside the 0.14 ns asked. The
 deeper tree adds 1.6 ns of latency and 1.6 mW of clock power (section 7).
+One trial on the working tree, not committed and not adopted, set the
+tree builder's bound to 0.5 ns for the compact, the room that its report
+named: it built 1,460 buffers in 9 to 12 levels with 3.79 to 4.14 ns of
+latency and 350 ps of its own skew, and the flops spread over 0.181 ns at
+ss at the tree stage, over the 0.15 ns asked; its fix stage then stopped
+on three gcell edges over capacity. The buffer count thus follows the
+compact's narrower channels more than the bound: the leaf clusters of
+the base's wide lane channel (611 leaf buffers) split among more and
+narrower channels (1,030).
 
 The cells by origin against the base's (``make pnr-origins``):
 
@@ -231,9 +240,14 @@ groups at ff and 11 of 12 at ss. At ss the hold slack of ``east_ready``
 reads 0.901 ns from the views against 0.956 ns flat, 56 ps apart, over
 the 20 ps bound; the views are the more pessimistic. On the other
 configurations the same group reads within 2 ps. The worst flat path runs
-from ``east_ready`` through five cells to
+from ``east_ready`` rising through five cells to
 ``u_sweep.u_egress.east_data[17]``, captured 5.958 ns after the clock
-edge on a 21-level tree, and the cause of the difference was not traced.
+edge on a 21-level tree. The top's worst path is ``east_ready`` falling,
+whose hold constraint in the ss view reads 4.547 ns at the top's slews;
+the worst falling path in flat timing (to ``east_data[1]``, +0.979 ns)
+amounts to 4.468 ns, so the view's falling hold arc is 79 ps more
+pessimistic than the flat paths that it stands for. Why the timing model
+writes that arc so was not traced.
 The miss is listed; ``make signoff-compact`` runs the sign-off all the same
 and fails after it.
 
