@@ -294,3 +294,94 @@ paths on the spared database and its sign-off extraction (``make
 sram-paths``) are +3.089 ns of setup from an SRAM output at ss and +0.172
 ns of hold into an SRAM input at ff. The feed points are the compact's own (Specification, section
 15.5), five a strap, against the base's six.
+
+8. Release runs
+===============
+
+Release 1.5 is ``ef1a43a``. Each part of ``make signoff-all`` ran with
+``SIGNOFF_FLAGS=--release`` on a clean clone of that commit, with
+``build/`` an empty folder of its own and an empty environment (``PATH``,
+``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE``, a new ``HOME``, ``TMPDIR``),
+two at a time: ``make signoff``, ``make signoff-lp`` and ``make
+signoff-compact`` one after another, beside ``make signoff-eco`` and then
+``make signoff-eco95``. Each run rebuilt its configuration from the
+sources. The machine had been replaced since the record run, so nothing
+from an earlier build was at hand.
+
+========================  =======  ==================================================================================
+Make target               Minutes  Verdict of the sign-off run
+========================  =======  ==================================================================================
+``make signoff``          57       SIGNOFF PASS neuro_tile: 31 passed; not applicable: frozen, levels, faults
+``make signoff-eco``      65       SIGNOFF PASS neuro_tile_eco79: 32 passed; not applicable: levels, faults
+``make signoff-lp``       54       SIGNOFF PASS neuro_tile_lp: 31 passed; not applicable: frozen, levels, faults
+``make signoff-eco95``    55       SIGNOFF PASS neuro_tile_eco95: 32 passed; not applicable: levels, faults
+``make signoff-compact``  44       SIGNOFF PASS neuro_tile_compact: 31 passed; not applicable: frozen, levels, faults
+========================  =======  ==================================================================================
+
+Every make target but two ended with exit 0. ``make signoff-eco95``
+ended in ``signoff-eco95: FAIL, the congestion comparison failed`` after
+its PASS, as in release 1.4 (its listed miss), and ``make
+signoff-compact`` in ``signoff-compact: FAIL, the views' read-back
+failed`` after its PASS, on the same hold slack of ``east_ready`` at ss
+as in the record run (0.956 ns flat, 0.901 ns from the views; section 6).
+The record check of each run passed (17 items for the base, the
+derivative and the compact, 18 for the revision and the grade): the
+first four configurations' figures equal release 1.4's rows in
+``runs/signoff.csv``, and the compact's equal its record run on
+``877de53``. The compact's record run had counted the record check as
+not applicable (30 passed); under ``--release`` it runs, hence 31.
+
+The files of release 1.4's release runs were not on this machine, so the
+rebuilt files were compared with the sha256 sums that Records 15 and 16
+give for them (all 64 digits for the base's netlist and DEF, the first 16
+for the others) and, for the compact, with the record run's DEF on
+``877de53``, of which section 7 gives the first eight digits. The
+compact's rebuilt DEF has the sha256
+``8c6ff424f59fabd3c05b0210e9f7484011df319054f3e3850d957b3dd15fee46``.
+
+=========================  ========================  ======================================
+File                       sha256 (first 16 digits)  Against
+=========================  ========================  ======================================
+Base, synthesized netlist  ``4bf44bd0694fe587``      release 1.4: identical
+Base, routed DEF           ``aac04afebe7fa604``      release 1.4: identical
+Revision, routed DEF       ``2a1191a8375b5b80``      release 1.4: identical
+Grade, routed DEF          ``d3bdafc1be067092``      release 1.4: identical
+Derivative, netlist        ``8860d92a940352a4``      release 1.4: identical
+Derivative, routed DEF     ``0000938eb918536c``      release 1.4: identical
+Compact, routed DEF        ``8c6ff424f59fabd3``      record run on ``877de53``: identical
+=========================  ========================  ======================================
+
+The base's, the revision's and the grade's checkouts each rebuilt the
+base, and all three gave the same netlist and DEF; the compact's checkout
+gave the same netlist. CI passed its 26 steps on a clean checkout of
+``ef1a43a`` in 27 minutes, beside the first two release runs.
+
+9. What failed or went unchecked
+================================
+
+* Global routing of the compact is tightest at 107% on the base's layer
+  adjustments, against the base's 105%, in the lane channel beside
+  ``synapse_ram0`` among the scatter queues' storage, with one gcell edge
+  over its adjusted capacity after the route stage's repair. None of the
+  eight arrangements of section 3 reached 105%. The compact's detailed
+  routing is clean and its sign-off's routing check passes; the target is
+  open.
+* The compact's views read the ss hold slack of ``east_ready`` 56 ps
+  more pessimistic than flat timing, over the read-back's 20 ps bound
+  (section 6). The cause lies in the falling hold arc that the timing
+  model writes and was not traced further. ``make signoff-compact`` fails
+  on it after its PASS.
+* The compact's clock tree is 1,512 buffers deep in 17 to 21 levels and
+  costs 1.59 mW more clock power over the whole run than the revision's;
+  the one trial with a looser bound stopped on congestion (section 4). No
+  other tree was tried.
+* The SRAMs are timed on slow and fast views estimated from the kit's
+  typical view (Specification, section 9.4), as in every configuration,
+  and the compact's IR drop assumes 8 mW per SRAM; both are estimates.
+* The repeated-code check on all that changed since release 1.4 lists
+  the base's and the compact's settings files, which share their shape by
+  design, and eight lines that read the layout in each of the three
+  picture scripts. The picture scripts were not merged, since the release
+  commit was already in its runs.
+* The metal-only trial was not run again; its verdict of release 1.4
+  stands with its commit ``1e5105f``.

@@ -206,3 +206,13 @@ yet committed names the commit that first held them.
      - 0
      - 43,408 placed cells, 671 of them spare, diode and tie cells
      - Record 16
+   * - 17
+     - ``f047e2c``, ``877de53``, ``ef1a43a``
+     - eight arrangements of the compact derivative at global route, the compact from synthesis to GDS with its spares, its record run, and the release runs of release 1.5, all five configurations
+     - +2.55 at 12.658 ns (compact); base, revision, grade and derivative as 16
+     - 0
+     - +0.05
+     - 1 edge at the end of the route stage's repair, tightest area 107% (compact)
+     - 0
+     - 43,760 placed cells, 517 of them spare cells (compact)
+     - Record 17
