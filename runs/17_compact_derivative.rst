@@ -331,6 +331,18 @@ first four configurations' figures equal release 1.4's rows in
 ``877de53``. The compact's record run had counted the record check as
 not applicable (30 passed); under ``--release`` it runs, hence 31.
 
+The compact's release run ended::
+
+    PASS  slack        48 of 48 items passed, 213 s
+    PASS  ir           2 of 2 items passed, 602 s
+    PASS  routing      5 of 5 items passed, 662 s
+    PASS  lvs          11 of 11 items passed, 1158 s
+    PASS  drc          3 of 3 items passed, 2002 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... die_area_um2=4.9313e+06 ... cell_area_um2=4.9312e+05 wire_length_um=3.6318e+06 power_mw=132.97 period_ns=12.658 setup_slack_ns=2.5469 hold_slack_ns=0.049346 ...
+    SIGNOFF PASS neuro_tile_compact: 31 passed; not applicable: frozen, levels, faults
+
 The files of release 1.4's release runs were not on this machine, so the
 rebuilt files were compared with the sha256 sums that Records 15 and 16
 give for them (all 64 digits for the base's netlist and DEF, the first 16
