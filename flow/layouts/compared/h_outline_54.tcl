@@ -16,3 +16,6 @@ set die_area  {0 0 2654.20 1895.84}
 set core_area {11.04 10.88 2643.16 1884.96}
 set target_utilization 0.54
 set pin_order_file flow/layouts/compared/pins_outline_54.txt
+
+# The compact's placement density, set here for the channel fill report
+set place_density 0.30
