@@ -136,6 +136,45 @@ shared with f at 107%, and the best or near-best slack in every class. It
 is the compact's settings (``flow/layouts/neuro_tile_compact.tcl``). No
 arrangement reached the base's 105%; that target stays open (section 9).
 
+Two larger outlines
+-------------------
+
+After the release runs, arrangement c was laid out to the route stage on
+two larger outlines, 1.4 times as wide as tall with the same margins, set
+for starting utilizations of 54% and 53%
+(``flow/layouts/compared/h_outline_54.tcl`` and ``h_outline_53.tcl``, each
+with a pin file made by ``scripts/compact_pins.py`` for its outline). They
+ask whether an outline a little larger than 55% reaches the base's 105%.
+``make compare-compact-h_outline_54`` and ``make
+compare-compact-h_outline_53`` ran side by side, each in a clone of
+``f8bd2ee`` with no local change (``runs/17_outlines.txt``). A first try
+on ``059c59f`` stopped twice: the 54% outline's channel report found no
+placement density in its settings file, and the 53% outline's core reset
+tree reached 7.502 ns, over the bound of 7.5 ns, so it is compared at the
+derivative's 8.5 ns, as c at density 0.25 was. The placeable widths are
+those beside ``synapse_ram0``'s east face (the lane channel) and
+``accum_ram0``'s east face (the bank block's channel), from each floorplan
+report.
+
+=============  =================  =====  =====  =====  =========  =====  =====  ======  ======  ======  ======
+Outline        Die (um)           Start  Lane   Bank   Tightest   Over   Edges  Accum.  Scatt.  Lanes   SRAM
+                                  util.  (um)   block             100%          loop                    read
+                                                (um)
+=============  =================  =====  =====  =====  =========  =====  =====  ======  ======  ======  ======
+c, 55%         2627.52 x 1876.80  55.06  172.0  186.3  107%       0.6%   1      +2.901  +2.996  +4.179  +3.044
+c, 54%         2654.20 x 1895.84  53.98  182.6  198.2  108%       0.5%   1      +2.671  +2.751  +3.618  +3.181
+c, 53%         2677.20 x 1912.16  53.08  192.2  208.3  108%       0.7%   6      +2.799  +2.934  +3.513  +3.394
+=============  =================  =====  =====  =====  =========  =====  =====  ======  ======  ======  ======
+
+The larger outlines give each channel 10 to 20 um more and do not lower
+the tightest area. At 54% it stays where c has it, in the lane channel
+at x 814 to 842 um beside ``synapse_ram0``, at 108%; at 53% it moves
+into the bank block, at (1697.4, 717.6) to (1725.0, 745.2) um, with six
+edges over. Within two points of utilization, the outline's area is not
+what holds the compact above 105%, so the 55% outline, which signs off,
+is kept and the target stays open with its figures (section 9). What
+holds it there was not isolated beyond the tightest areas named here.
+
 4. The compact through the stages
 =================================
 
@@ -375,7 +414,8 @@ gave the same netlist. CI passed its 26 steps on a clean checkout of
   adjustments, against the base's 105%, in the lane channel beside
   ``synapse_ram0`` among the scatter queues' storage, with one gcell edge
   over its adjusted capacity after the route stage's repair. None of the
-  eight arrangements of section 3 reached 105%. The compact's detailed
+  eight arrangements of section 3 reached 105%, nor did arrangement c on
+  outlines set for 54% and 53% (108% on both). The compact's detailed
   routing is clean and its sign-off's routing check passes; the target is
   open.
 * The compact's views read the ss hold slack of ``east_ready`` 56 ps
@@ -395,5 +435,8 @@ gave the same netlist. CI passed its 26 steps on a clean checkout of
   design, and eight lines that read the layout in each of the three
   picture scripts. The picture scripts were not merged, since the release
   commit was already in its runs.
+* The floorplan check's table of starting utilizations holds 55% for
+  every compared arrangement. The outlines at 54% and 53% were not run
+  through it; their floorplan stage checked each against its own target.
 * The metal-only trial was not run again; its verdict of release 1.4
   stands with its commit ``1e5105f``.
