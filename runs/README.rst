@@ -207,8 +207,8 @@ yet committed names the commit that first held them.
      - 43,408 placed cells, 671 of them spare, diode and tie cells
      - Record 16
    * - 17
-     - ``f047e2c``, ``877de53``, ``ef1a43a``
-     - eight arrangements of the compact derivative at global route, the compact from synthesis to GDS with its spares, its record run, and the release runs of release 1.5, all five configurations
+     - ``f047e2c``, ``877de53``, ``ef1a43a``, ``f8bd2ee``
+     - eight arrangements of the compact derivative at global route, the compact from synthesis to GDS with its spares, its record run, the release runs of release 1.5, all five configurations, and the chosen arrangement on outlines set for 54% and 53% (108% at global route)
      - +2.55 at 12.658 ns (compact); base, revision, grade and derivative as 16
      - 0
      - +0.05
