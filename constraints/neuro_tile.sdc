@@ -144,9 +144,8 @@ set_output_delay {*}$ring_reference -min 0.0               [get_ports {scan_out[
 set crossing_bound 12.658
 
 if {$tile_mode eq "func"} {
-    # rst_n is sampled by its two-stage synchronizer in both directions,
-    # and ring_rst_n asserts asynchronously and is released by its own.
-    # Only their arrival is bounded.
+    # rst_n and ring_rst_n are each sampled by a two-stage synchronizer
+    # in both directions, so only their arrival is bounded.
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
     # No hold check on the resets, which belong to no clock
     set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -40,9 +40,7 @@ module neuro_tile #(
   wire core_reset_n;
   wire ring_reset_n;
 
-  nt_reset_sync #(
-    .SYNC_ASSERT (1)
-  ) u_core_reset (
+  nt_reset_sync u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .reset_out_n (core_reset_n)
@@ -70,6 +68,15 @@ module neuro_tile #(
   // Configuration ring and handshake
   // ----------------------------------------------------------------
 
+  // The ring outputs are held off by the synchronized ring reset in the
+  // same way, because the next tile samples them on ring_clk with no
+  // synchronizer.
+  wire [7:0]  ring_out_data_stage;
+  wire        ring_out_valid_stage;
+
+  assign ring_out_data  = ring_out_data_stage & {8{ring_reset_n}};
+  assign ring_out_valid = ring_out_valid_stage & ring_reset_n;
+
   wire        config_req;
   wire        command_write;
   wire [3:0]  command_target;
@@ -86,8 +93,8 @@ module neuro_tile #(
     .ring_rst_n      (ring_reset_n),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),
-    .ring_out_data   (ring_out_data),
-    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data_stage),
+    .ring_out_valid  (ring_out_valid_stage),
     .req             (config_req),
     .command_write   (command_write),
     .command_target  (command_target),

@@ -75,12 +75,12 @@ scheme = "qualified"
 from   = ["u_config.response_status", "u_config.response_rdata"]
 reason = "Response word, held stable while the acknowledge is up and taken only after the synchronized acknowledge"
 
-# Resets assert asynchronously and are released by their own synchronizers
+# Resets are taken in both directions by their own synchronizers
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "External resets, released through the reset synchronizers u_core_reset and u_ring_reset"
+reason = "External resets, sampled in both directions by the reset synchronizers u_core_reset and u_ring_reset"
 
 [[crossing]]
 scheme = "static"
