@@ -42,8 +42,8 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 # placed layout, the floorplan and scan check, the floorplan on a
 # narrower core that must miss the starting utilization, the shift
 # simulation of every chain, the four-state reset simulation of the
-# RTL and the synthesized netlist, the timing of the core reset's
-# assertion to the SRAM selects, two tiles in series on the ring, the
+# RTL and the synthesized netlist, the timing of both resets'
+# assertion to the SRAM selects and the ports, two tiles in series on the ring, the
 # workload's spike window, for the low-power derivative its function
 # checks, synthesis and netlist equivalence, the spare check of the
 # 79 MHz revision seen to fail without one cluster, and for the
