@@ -236,8 +236,8 @@ RESET_TIMING_GATES  ?= 0
 RESET_TIMING_LOG    ?= $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAGE).log
 RESET_TIMING_LIMIT  := 1800
 
-# With this hold uncertainty the hold check (b) from the second stage
-# to the SRAM inputs and mesh outputs must fail.
+# With this hold uncertainty the hold checks from the second stages,
+# (b) to the SRAM inputs and ports and (e) to the ring ports, must fail.
 RESET_FAILS_HOLD    := 5.0
 RESET_FAILS_LOG     := $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAGE)_hold.log
 
@@ -268,7 +268,9 @@ check-reset-timing-fails:
 	    || { echo "check-reset-timing-fails: FAIL, the check did not finish, log $(RESET_FAILS_LOG)"; exit 1; }
 	@grep -q '^FAIL  (b) ' $(RESET_FAILS_LOG) \
 	    || { echo "check-reset-timing-fails: FAIL, hold to the SRAM inputs and ports (b) did not fail"; exit 1; }
-	@echo "check-reset-timing-fails: PASS, hold to the SRAM inputs and ports (b) failed with a $(RESET_FAILS_HOLD) ns hold uncertainty"
+	@grep -q '^FAIL  (e) ' $(RESET_FAILS_LOG) \
+	    || { echo "check-reset-timing-fails: FAIL, hold to the ring ports (e) did not fail"; exit 1; }
+	@echo "check-reset-timing-fails: PASS, hold to the SRAM inputs and ports (b) and to the ring ports (e) failed with a $(RESET_FAILS_HOLD) ns hold uncertainty"
 
 # ==================================================================
 # Cell origins
