@@ -133,9 +133,9 @@ proc list_new_cells {tag script} {
 # The adjustments hold back part of every layer, and an edge over that
 # adjusted capacity that still has free tracks is left to detailed
 # routing, which has routed such edges clean (Records 5 to 8). An edge
-# short of tracks stops the stage. An incremental route tells neither,
-# so it may leave no more edges over than the first route accepted, and
-# detailed routing's check decides. Those edges moved to the next gcell
+# short of tracks stops the stage. An incremental route that tells
+# neither may leave no more edges over than the first route accepted,
+# and detailed routing's check decides. Those edges moved to the next gcell
 # at the corner of synapse_ram1 (Record 9). The tightest area is kept
 # for the run record, as the room that an ECO has left.
 proc gcell_edges {report_file} {
@@ -152,6 +152,19 @@ proc global_route_checked {report_file summary_file accepted_file args} {
     set accepted [gcell_edges $accepted_file]
     file delete $report_file
     tee -variable text [list global_route {*}$args -congestion_report_file $report_file]
+
+    # An incremental route that stores no congestion markers writes the
+    # markers of the stage's earlier route into its report, so that
+    # route's edges and its finding on free tracks are judged again.
+    if {[regexp {stored no congestion markers} $text]} {
+        if {![info exists ::route_free_tracks($report_file)]} {
+            error "global route stored no congestion markers, and no earlier route wrote $report_file"
+        }
+        set free_tracks $::route_free_tracks($report_file)
+    } else {
+        set free_tracks [regexp {all have free tracks} $text]
+    }
+    set ::route_free_tracks($report_file) $free_tracks
     set summary [open $summary_file a]
     if {[regexp -line {GRT-9011\] (Tightest area .*)$} $text -> tightest]} {
         puts $summary $tightest
@@ -161,7 +174,7 @@ proc global_route_checked {report_file summary_file accepted_file args} {
         puts $summary "[llength $edges] gcell edges over the adjusted capacity, see $report_file"
     }
     close $summary
-    if {[llength $edges] > 0 && ![regexp {all have free tracks} $text] && [llength $edges] > [llength $accepted]} {
+    if {[llength $edges] > 0 && !$free_tracks && [llength $edges] > [llength $accepted]} {
         error "global route leaves [llength $edges] gcell edges over capacity, [llength $accepted] accepted before,\
                see $report_file"
     }
