@@ -138,7 +138,10 @@ on the typical Liberty view and are estimates.
 
 The tile takes two clocks at the periods of the Specification, section 2.
 They are asynchronous, and the tile needs no phase relation between them.
-Each clock has a separate tree inside the tile, as given below.
+``ring_clk`` may be stopped while no ring packet is under way and no command
+is outstanding. The core runs on. A ring reset, however, takes effect only
+on a running ``ring_clk`` (section 5). Each clock has a separate tree inside
+the tile, as given below.
 
 ============  ==============================================  ==================
 Clock         Sinks                                           Tree
@@ -199,23 +202,24 @@ Reset           Domain        Assertion               Release
 ``rst_n``       ``clk``       Second rising edge of   Second rising edge of
                               ``clk`` after           ``clk`` after ``rst_n``
                               ``rst_n`` falls         rises
-``ring_rst_n``  ``ring_clk``  Asynchronous, low       Second rising edge of
-                                                      ``ring_clk`` after
-                                                      ``ring_rst_n`` rises
+``ring_rst_n``  ``ring_clk``  Second rising edge of   Second rising edge of
+                              ``ring_clk`` after      ``ring_clk`` after
+                              ``ring_rst_n`` falls    ``ring_rst_n`` rises
 ==============  ============  ======================  =========================
 
-Both resets pass through two-flop synchronizers inside the tile, so the chip
-can drive them from its reset logic without synchronizing them. The ring
-reset clears ``ring_out_valid`` at once, with no clock edge. The core reset
-is taken on a clock edge in both directions, and from that edge the
-synchronized reset holds every SRAM select off and the mesh outputs low
-along timed data paths, so that no SRAM latches an access and no mesh
-transfer takes place while the core registers clear. ``clk`` must therefore run while ``rst_n`` is low, for at least
-three rising edges, and ``west_ready``, ``east_valid`` and ``east_data``
-clear at the second of them. Each domain can be reset alone while the other
-runs on, and the ports in each case are given in the Interface, section 6.
-After a core reset the west port stays closed until the ring master sets
-CONTROL.run.
+Both resets pass through two-flop synchronizers inside the tile, which sample
+them on rising edges of their clock in both directions, so the chip can drive
+them from its reset logic without synchronizing them. From the edge at which a
+reset takes effect, the synchronized core reset holds every SRAM select off
+and the mesh outputs low, and the synchronized ring reset holds
+``ring_out_valid`` and ``ring_out_data`` low, along timed data paths. These
+outputs therefore change only just after rising edges of their clock, in a
+reset as at any other time, and no SRAM latches an access and no mesh transfer
+takes place while the registers clear. Each clock must run while its reset pin
+is low, for at least three rising edges, and the outputs of its domain clear
+at the second of them. Each domain can be reset alone while the other runs on,
+and the ports in each case are given in the Interface, section 6. After a core
+reset the west port stays closed until the ring master sets CONTROL.run.
 
 6. Port timing
 ==============
@@ -249,12 +253,13 @@ router can drop it in the cycle of a presentation. Its path inside the tile
 has the same budget of 6.8 ns at 76 MHz (6.56 ns at 79 MHz, 5.39 ns at
 95 MHz) for the buffer tree and the enable logic.
 
-All outputs come from flops, and the mesh outputs pass an AND gate with the
-synchronized core reset on the way (section 5). The constraints drive the inputs from a
-``sky130_fd_sc_hd__buf_4``, load the mesh outputs with 20 fF and the ring and
-scan outputs with 10 fF, and hold all nets to a transition of 0.5 ns.
-``rst_n``, ``ring_rst_n`` and ``scan_en`` belong to no clock. In functional
-mode their arrival is bounded to 12.658 ns, and they have no hold check.
+All outputs come from flops, and the mesh and ring outputs pass an AND gate
+with the synchronized reset of their domain on the way (section 5). The
+constraints drive the inputs from a ``sky130_fd_sc_hd__buf_4``, load the mesh
+outputs with 20 fF and the ring and scan outputs with 10 fF, and hold all nets
+to a transition of 0.5 ns. ``rst_n``, ``ring_rst_n`` and ``scan_en`` belong to
+no clock. In functional mode their arrival is bounded to 12.658 ns, and they
+have no hold check.
 
 The worst port slacks of the flat tile inside these budgets are given
 below for each revision, from its routed layout and SPEF in the read-back

@@ -55,8 +55,10 @@ Type     Name         Layout and handling
 =======  ===========  ========================================================
 2'b00    axon spike   [7:0] axon index, [29:8] ignored
 2'b01    barrier      [29:0] ignored, ends the integrate phase of the step
-2'b10    illegal      Taken, dropped, ERRORS incremented (saturating at 255)
-2'b11    illegal      Taken, dropped, ERRORS incremented (saturating at 255)
+2'b10    illegal      Taken into the input buffer and dropped at its head
+                      without entering the FIFO, ERRORS incremented
+                      (saturating at 255)
+2'b11    illegal      As type 2'b10
 =======  ===========  ========================================================
 
 The east port sends the packets below. Each carries the value that TILE_ID
@@ -69,7 +71,8 @@ Type     Name              Layout
          spike             k, [7:2] 0, [1:0] spike mask (bit 0 for compartment
                            2k, bit 1 for 2k+1)
 2'b01    barrier           [29:24] 0, [23:16] tile identifier, [15:0] number of
-                           the time step that ended
+                           the time step that ended, the value of TIME_STEP
+                           before the sweep's step advance
 =======  ================  =====================================================
 
 3. Flow control and order
@@ -95,11 +98,15 @@ stay there until run is set again.
 3.2 East port
 -------------
 
-``east_valid`` and ``east_data`` come from flops. A packet is presented until
-it is taken, without change, and ``east_valid`` never falls without a
-transfer, except at the assertion of the core reset. ``east_ready`` is used in
-the cycle of the transfer and is not registered, so it may change in any
-cycle. With ``east_ready`` held high the port sends one packet per cycle.
+``east_valid`` and ``east_data`` come from flops. ``east_valid`` does not
+wait for ``east_ready``. The east register is loaded whenever it is empty or
+its packet is taken. A packet is presented until it is taken, without change,
+and ``east_valid`` never falls without a transfer, except at the assertion of
+the core reset. ``east_ready`` is used in the cycle of the transfer and is not
+registered, so it may change in any cycle. With ``east_ready`` held high the
+port sends one packet per cycle, except in a cycle in which the pending
+vector's group buffer is loaded while the egress queue is empty
+(Specification, section 3.6).
 
 Within one time step the east port sends the compartment spike packets in
 ascending pair index, then one barrier. A pair with no spike sends no packet,
@@ -160,7 +167,10 @@ Each command gets one RESPONSE, sent on ``ring_out`` after the core has
 answered, as six consecutive bytes followed by a cycle with valid low. A READ
 returns the word read. A WRITE, and a command with any status other than OK,
 returns data 0. The time to the response depends on the phase of the two
-clocks and is not fixed. The statuses are given below.
+clocks. At the clock periods of the Specification, section 2, the next stage
+samples the first byte of the response at most 8 rising edges of
+``ring_clk`` after the tile sampled the command's last byte, unless the
+response waits for a forwarded packet. The statuses are given below.
 
 ======  ===========  ==========================================================
 Code    Name         Meaning
@@ -212,7 +222,8 @@ Target  Content            Words  Address               Word
 5.2 Control registers
 ---------------------
 
-The control registers of target 10 are given below. All reset to 0.
+The control registers of target 10 are given below. CONTROL, TILE_ID,
+TIME_STEP and ERRORS reset to 0, and STATUS reads 1.
 
 =======  ============  ======  ====================================================
 Address  Name          Access  Bits
@@ -252,13 +263,13 @@ TIME_STEP write while run is set and no clear is   BUSY
 pending or running
 TIME_STEP write while run is set and a clear is    Served
 pending or running
-TIME_STEP write with run clear during a sweep      Served, and the sweep's end
-                                                   adds 1 to the written value
+TIME_STEP write during a sweep, with run clear or  Served, and the sweep's end
+a clear pending                                    adds 1 to the written value
                                                    unless the write falls on
                                                    that edge
 CONTROL write with run and clear both 1            Run set, clear ignored, OK
-CONTROL write of clear while a clear is pending    No further effect, OK
-or running
+CONTROL write of clear while a clear is pending    No second clear, run takes
+or running                                         the written value, OK
 CONTROL write setting run while a clear is         Run set, the datapath stays
 pending or running                                 stopped until the clear is
                                                    done, OK
@@ -270,18 +281,21 @@ pending or running                                 stopped until the clear is
 Each domain can be reset alone. No port takes a transfer while the logic
 behind it is in reset. The ports during each reset are given below.
 
-==================  ===============================  ===============================
-Port                Core reset alone                 Ring reset alone
-==================  ===============================  ===============================
-``west_ready``      Low from the second rising       Unchanged
-                    edge of ``clk`` after ``rst_n``
-                    falls, and until run is set
-                    again
-``east_valid``,     Cleared to 0 from that edge, a   Unchanged
-``east_data``       packet being presented is lost
-``ring_out_valid``  Forwarding and responses go on   Low at once
-``ring_in_*``       Taken as usual                   Dropped
-==================  ===============================  ===============================
+====================  ===============================  ===============================
+Port                  Core reset alone                 Ring reset alone
+====================  ===============================  ===============================
+``west_ready``        Low from the second rising       Unchanged
+                      edge of ``clk`` after ``rst_n``
+                      falls, and until run is set
+                      again
+``east_valid``,       Cleared to 0 from that edge, a   Unchanged
+``east_data``         packet being presented is lost
+``ring_out_valid``,   Forwarding and responses go on   0 from the second rising edge
+``ring_out_data``                                      of ``ring_clk`` after
+                                                       ``ring_rst_n`` falls, a packet
+                                                       being sent ends early
+``ring_in_*``         Taken as usual                   Dropped from that edge
+====================  ===============================  ===============================
 
 6.1 Core reset alone
 --------------------
@@ -325,14 +339,25 @@ first packet once run is set.
 6.2 Ring reset alone
 --------------------
 
-The ring stage leaves reset at the second rising edge of ``ring_clk`` after
-``ring_rst_n`` rises. It samples ``ring_in_valid`` during the reset too, and
-takes a packet only if valid was low in the cycle before its first byte. The
-earliest first byte that it takes is therefore the one sampled at the third
-rising edge, with valid low at the second. Bytes before that are dropped, and
-a packet under way when the reset ends is dropped whole. A packet that was
-being sent on ``ring_out`` ends early, and if it is then shorter than its
+The ring stage enters reset at the second rising edge of ``ring_clk`` after
+``ring_rst_n`` falls and leaves it at the second rising edge after
+``ring_rst_n`` rises (one edge later where ``ring_rst_n`` changes inside the
+synchronizer's setup and hold window), so ``ring_rst_n`` must be low for at
+least three rising edges of a running ``ring_clk``.
+
+Forwarding and responses go on up to the edge at which the reset takes
+effect. From that edge ``ring_out_valid`` and ``ring_out_data`` are 0, and
+the next stage samples 0 from the third rising edge after ``ring_rst_n``
+falls until the stage sends again after the release. A packet being sent on
+``ring_out`` ends early at that edge, and if it is then shorter than its
 opcode needs, the stage that consumes it discards it.
+
+The ring stage samples ``ring_in_valid`` during the reset too, and takes a
+packet only if valid was low in the cycle before its first byte. The
+earliest first byte that it takes after the release is therefore the one
+sampled at the third rising edge after ``ring_rst_n`` rises, with valid low
+at the second. Bytes sampled in the reset are dropped, and a packet under
+way when the reset ends is dropped whole.
 
 The core runs on and its state survives. A command that was crossing to the
 core completes there or was never started, and no SRAM word is written in
@@ -366,10 +391,12 @@ given below.
      - Run set, clear ignored, status OK.
    * - TIME_STEP write with run set
      - BUSY and TIME_STEP unchanged, unless a clear is pending or running.
-       The datapath is stopped then, and the write is served.
+       The write is then served as with run clear.
    * - TIME_STEP write with run clear while a sweep ends
      - The write is served. The step advance at the end of the sweep adds 1
        to the written value, and a write on the edge of the advance wins.
+   * - TIME_STEP write with run clear while a list is still walked
+     - Each entry takes its slot from the old or the new value.
    * - Clear requested while a sweep or integration runs
      - The clear starts once the sweep has ended and the integrate pipeline is
        empty.

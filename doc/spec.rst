@@ -88,30 +88,36 @@ one core cycle, and still safe: the core takes a command word only after its
 request has passed the two-flop synchronizer, two core cycles (21.05 ns)
 after the word is launched.
 
-Each domain has its own reset. ``rst_n`` and ``ring_rst_n`` are active low
-and pass through a two-flop synchronizer on the domain's clock, so a domain
-leaves reset at the second rising edge of its clock after its reset pin
-rises. ``ring_rst_n`` asserts asynchronously. ``rst_n`` is synchronized in
-both directions, so the core domain enters reset at the second rising edge
-of ``clk`` after ``rst_n`` falls, or the third where ``rst_n`` falls inside
-the first flop's setup and hold window, and ``rst_n`` must stay low for at
-least three cycles of a running ``clk``. Call the edge at which the core
-reset leaves its synchronizer E0. Every SRAM wrapper ANDs both chip-select
-enables with the synchronized reset, and the same reset gates the mesh
-outputs ``west_ready``, ``east_valid`` and ``east_data``. From E0 the selects
-rise and the mesh outputs fall along timed data paths from the
-synchronizer's second flop, settled before E1. The last access that any
-SRAM takes is the one it latches at E0, whose address, data and enables
-were launched at the edge before and are whole. At E1 and every later edge
-of the reset every select is high and both mesh ports are idle, so the SRAMs
-latch nothing and no transfer takes place while the core registers clear,
-and the SRAM contents that a core reset keeps are not disturbed. The core
-registers clear through their clear and preset pins after E0, at times that
-the gates make irrelevant outside the tile. Only their hold past E0 at the
-SRAM inputs and the mesh outputs matters, and the project's reset timing
-check judges it. At release the selects follow the enables again from the
-edge at which the synchronizer rises, and every enable is then low until
-the core starts work.
+Each domain has its own reset. ``rst_n`` and ``ring_rst_n`` are active low,
+and each passes through a two-flop synchronizer that samples it on rising
+edges of the domain's clock in both directions. A domain therefore enters
+reset at the second rising edge of its clock after its reset pin falls and
+leaves it at the second rising edge after the pin rises, or one edge later
+where the pin changes inside the first flop's setup and hold window. Each
+reset pin must stay low for at least three rising edges of a running clock.
+Call the edge at which the core reset leaves its synchronizer E0. Every SRAM
+wrapper ANDs both chip-select enables with the synchronized reset, and the
+same reset gates the mesh outputs ``west_ready``, ``east_valid`` and
+``east_data``. From E0 the selects rise and the mesh outputs fall along timed
+data paths from the synchronizer's second flop, settled before E1. The last
+access that any SRAM takes is the one it latches at E0, whose address, data
+and enables were launched at the edge before and are whole. At E1 and every
+later edge of the reset every select is high and both mesh ports are idle, so
+the SRAMs latch nothing and no transfer takes place while the core registers
+clear, and the SRAM contents that a core reset keeps are not disturbed. The
+core registers clear through their clear and preset pins after E0, at times
+that the gates make irrelevant outside the tile. Only their hold past E0 at
+the SRAM inputs and the mesh outputs matters, and the project's reset timing
+check judges it. At release the selects follow the enables again from the edge
+at which the synchronizer rises, and every enable is then low until the core
+starts work.
+
+The synchronized ring reset gates ``ring_out_valid`` and ``ring_out_data`` in
+the same way. From the edge at which the ring reset leaves its synchronizer
+they fall along timed data paths, settled before the next edge, while the
+ring stage registers clear through their clear pins. The ring outputs
+therefore change only just after rising edges of ``ring_clk``, in a ring
+reset as at any other time.
 
 After power-up the core registers are undefined until the core reset takes
 effect, and the SRAMs may be written in that time. Their
@@ -351,10 +357,11 @@ different words.
 
 A pair that spikes sends one packet with its pair index and a two-bit mask.
 A pair with no spike sends nothing. At its edge 8 the packet enters a
-four-entry egress queue, and the east register is loaded from the head of
-the queue. ``east_ready`` drives the register's load enable and the pops
-directly, so no packet is lost or repeated when the router drops ready in
-the cycle of a presentation.
+four-entry egress queue, from whose head the east register is loaded
+whenever the register is empty or its packet is taken. ``east_valid``
+therefore does not wait for ``east_ready``. ``east_ready`` enters that load
+enable and the pops directly, unregistered, so that no packet is lost or
+repeated when the router drops ready in the cycle of a presentation.
 
 A spiking pair that finds four entries in the queue sets its two bits in a
 512-bit pending vector. The queue counts as full before the pop of the same
@@ -370,7 +377,8 @@ is moved whole into the buffer and cleared in the vector, and the select for
 the next load is prepared from registers in the same cycle. The first pair
 in the buffer is found by a tree of four levels. The east register takes
 packets from the queue first and then from the buffer, so the pending pairs
-leave in ascending pair order after the queue has drained. The barrier is
+leave in ascending pair order after the queue has drained. In the cycle of a
+load the east register can take a packet only from the queue. The barrier is
 loaded once the queue, the buffer and the vector are all empty. The sweep
 and the step advance do not wait for any of this.
 
@@ -473,10 +481,10 @@ acts at the end of the current step. Slot s mod 8, which delay 7 uses, was
 cleared by the previous sweep.
 
 The FIFO is not read from the barrier until the step has advanced, because
-entries taken during the sweep could land in the slot being read. Packets
-that arrive meanwhile wait in the FIFO and the input buffer. The barrier sent
-east carries the number s of the step that ended. A barrier is consumed only
-while run is set.
+entries taken during the sweep could land in the slot being read. Packets that
+arrive meanwhile wait in the FIFO and the input buffer. The barrier sent east
+carries the number s of the step that ended, the value of TIME_STEP before the
+sweep's step advance. A barrier is consumed only while run is set.
 
 Writing TIME_STEP moves the slot that the next sweep reads. Sums already in
 the accumulators are then applied at other steps than they were meant for,
@@ -813,11 +821,14 @@ each unpack lane (4) and each update pipeline (2).
 9.2 Reset trees
 ---------------
 
-The core reset leaves its synchronizer on a ``clk`` edge (section 2). Its
-assertion reaches the SRAMs and the mesh ports only through the select
-gates of the wrappers and the gates on the mesh outputs, which are timed as
-data paths from the synchronizer's second flop. Its release is timed by
-the recovery and removal checks of the registers' clear and preset pins.
+Both resets leave their synchronizers on a rising edge of the domain's clock,
+in both directions (section 2). The assertion of the core reset reaches the
+SRAMs and the mesh ports only through the select gates of the wrappers and the
+gates on the mesh outputs, and that of the ring reset reaches the ring outputs
+only through the gates on ``ring_out_valid`` and ``ring_out_data``. These
+gates are timed as data paths from the second flop of each synchronizer. The
+release of both resets is timed by the recovery and removal checks of the
+registers' clear and preset pins.
 
 Both resets are distributed as buffer trees that the flow builds after the
 clock trees. Leaf buffers (buf_12) take up to 18 clear or preset pins each
@@ -948,12 +959,13 @@ Total                                           3%         48 mV
 ==============================================  =========  ===========
 
 The tile's IR-drop check is fed at the points where the chip grid joins the
-tile. They are taken as six points per rail, 500 um apart, on the
-northernmost and southernmost met5 strap of each net, where the chip's
-vertical straps are expected to cross the tile's north and south edges. The
-sign-off configuration lists them. The sign-off check holds the tile to the
-whole 3%, because a locked limit cannot be set again, so the run records
-compare its figure with the tile's 2% share.
+tile. They are taken as six points per rail, 500 um apart, where the chip's
+vertical straps are expected to cross the tile's north and south edges, on
+the met5 straps of ``VPWR`` at y = 2050.88 and 38.08 um and those of
+``VGND`` at y = 2037.28 and 24.48 um. The sign-off configuration lists them.
+The sign-off check holds the tile to the whole 3%, because a locked limit
+cannot be set again, so the run records compare its figure with the tile's
+2% share.
 
 12. ECO revision
 ================

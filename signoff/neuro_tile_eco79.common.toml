@@ -113,8 +113,8 @@ reason = "Scan flops are swapped in after the floorplan and stitched after globa
 # ==================================================================
 
 # The chip grid joins the tile on its met5 straps, one feed point per
-# rail every 500 um along the northernmost and southernmost strap of
-# each net, six on each edge.
+# rail every 500 um, six on each edge: VPWR on its straps at
+# y = 2050.88 and 38.08 um, VGND at 2037.28 and 24.48 um.
 [power]
 # The workload loads its memories with a fast ring clock, which the
 # power run may not use, so it runs the ring at its 50 ns period and
