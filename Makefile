@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 include tools/tools.mk
+include eco/frozen.mk
 include tools/pnr.mk
 include tools/checks.mk
 include tools/window.mk
@@ -30,20 +31,22 @@ function:
 # Placed netlist against the RTL
 # ==================================================================
 
-placed-equiv: $(PNR_DIR)/4_scan.odb
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/4_scan.v
+placed-equiv: $(PNR_DIR)/4_mend.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/4_mend.v
 
 # ==================================================================
 # Continuous integration
 # ==================================================================
 
 # Function first, then the flow through global placement and scan
-# stitching, its equivalence with the RTL, the early sign-off of the
+# stitching from the RTL of release 1.5, the ring reset mend on the
+# placed layout and its equivalence with the RTL, the early sign-off of the
 # placed layout, the floorplan and scan check, the floorplan on a
 # narrower core that must miss the starting utilization, the shift
 # simulation of every chain, the four-state reset simulation of the
 # RTL and the synthesized netlist, the timing of both resets'
-# assertion to the SRAM selects and the ports, two tiles in series on the ring, the
+# assertion to the SRAM selects and the ports on the mended placed
+# layout, two tiles in series on the ring, the
 # workload's spike window, for the low-power derivative its function
 # checks, synthesis and netlist equivalence, the spare check of the
 # 79 MHz revision seen to fail without one cluster, and for the
@@ -53,7 +56,7 @@ placed-equiv: $(PNR_DIR)/4_scan.odb
 # moved pin and the narrower core seen to fail, and its committed
 # views' pin check with the base's pin file seen to fail.
 ci: function pnr check-floorplan-fails check-utilization-fails placed-equiv pnr-early \
-    scan-shift scan-shift-fails reset-x reset-x-fails check-reset-timing check-reset-timing-fails \
+    scan-shift scan-shift-fails reset-x reset-x-fails pnr-mend check-reset-timing check-reset-timing-fails \
     ring-pair ring-pair-fails workload-window workload-window-fails function-lp synth-lp equiv-lp \
     spare-check spare-check-fails trial-rtl-check trial-function trial-equiv pnr-compact-place \
     check-compact-pins
@@ -68,7 +71,7 @@ test: ci
 # The base: every stage to GDS, the project's own checks on the routed
 # layout, the hand-off views and their read-back, then the whole
 # sign-off run
-signoff: pnr-gds check-floorplan $(SRAM_SIGNOFF_VIEWS)
+signoff: synth pnr-gds check-floorplan $(SRAM_SIGNOFF_VIEWS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(PNR_DIR)/7_fix.v
 	$(MAKE) reset-x
 	$(MAKE) check-reset-timing RESET_TIMING_STAGE=7_fix
@@ -84,7 +87,7 @@ ECO_VIEWS          := HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO_DIR)
                       HANDOFF_SPEF_FAST=$(ECO_DIR)/eco_fast.spef HANDOFF_PERIOD=12.658 \
                       HANDOFF_DIR=$(ECO_DIR)/views HANDOFF_COMMIT_DIR=views/eco79
 
-signoff-eco: pnr-eco pnr-eco-gds $(SRAM_SIGNOFF_VIEWS)
+signoff-eco: synth pnr-eco pnr-eco-gds $(SRAM_SIGNOFF_VIEWS)
 	$(MAKE) eco-limit-fails
 	$(MAKE) spare-check spare-check-fails
 	$(MAKE) eco79-congestion eco79-congestion-fails
@@ -151,7 +154,7 @@ ECO95_VIEWS          := HANDOFF_DB=$(ECO95_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO9
 
 ECO95_CONGESTION_STATUS := $(ECO95_DIR)/reports/congestion.status
 
-signoff-eco95: pnr-eco95 pnr-eco95-gds $(SRAM_SIGNOFF_VIEWS)
+signoff-eco95: synth pnr-eco95 pnr-eco95-gds $(SRAM_SIGNOFF_VIEWS)
 	$(MAKE) eco-congestion-fails
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO95_DIR)/eco.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO95_DIR)/eco.v
@@ -177,7 +180,8 @@ LP_DIR      := build/lp
 LP_DEFINES  := NT_SRAM_CLOCK_GATING
 LP_SETTINGS := RTL_DEFINES=$(LP_DEFINES) SYNTH_DIR=$(LP_DIR)/synth PNR_DIR=$(LP_DIR)/pnr \
                EQUIV_DIR=$(LP_DIR)/eqcheck CHECKS_DIR=$(LP_DIR)/checks PNR_GDS=build/neuro_tile_lp.gds \
-               PNR_NETLIST=$(LP_DIR)/synth/neuro_tile.v PNR_SDC=$(LP_DIR)/synth/neuro_tile.sdc \
+               FROZEN_SYNTH_DIR=$(LP_DIR)/frozen/synth \
+               PNR_NETLIST=$(LP_DIR)/frozen/synth/neuro_tile.v PNR_SDC=$(LP_DIR)/frozen/synth/neuro_tile.sdc \
                PNR_SRAM_VIEWS=$(LP_DIR)/synth/views PNR_SRAM_TIMING=corner PNR_REPAIR_PERIOD=$(LP_PERIOD) \
                PNR_RESET_TREE_BOUND=8.5
 LP_VIEWS    := HANDOFF_PERIOD=$(LP_PERIOD) HANDOFF_COMMIT_DIR=views/lp
@@ -210,7 +214,7 @@ function-lp:
 # chain, the four-state reset simulation, the reset timing with the 18
 # gate enables among its endpoints, two tiles on the ring, the views
 # and their read-back, then the whole sign-off run
-signoff-lp: pnr-lp
+signoff-lp: pnr-lp synth-lp
 	$(MAKE) equiv EQUIV_NETLIST=$(LP_DIR)/pnr/7_fix.v $(LP_SETTINGS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(LP_DIR)/pnr/7_fix.v SCAN_REPORT=$(LP_DIR)/pnr/reports/4_scan_chains.rpt $(LP_SETTINGS)
 	$(MAKE) reset-x $(LP_SETTINGS)
@@ -328,7 +332,7 @@ compare-compact-%: FORCE
 # fails after it. The four-state reset
 # simulation and the two tiles on the ring run on the RTL and the
 # synthesized netlist, which are the base's.
-signoff-compact: pnr-compact
+signoff-compact: synth pnr-compact
 	$(MAKE) equiv EQUIV_NETLIST=$(COMPACT_SPARES)/eco.v $(COMPACT_SETTINGS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(COMPACT_SPARES)/eco.v SCAN_REPORT=$(COMPACT_DIR)/pnr/reports/4_scan_chains.rpt \
 	    $(COMPACT_SETTINGS)

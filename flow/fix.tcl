@@ -347,6 +347,31 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # ==================================================================
+# Ring reset mend
+# ==================================================================
+
+# The two nets whose pins change are routed again among the finished
+# wires, after the repair rounds, so that those rounds stay as the
+# frozen layout made them.
+source flow/ring_reset.tcl
+global_route -start_incremental
+foreach net_name [mend_ring_reset] {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    dict set touched $net_name 1
+}
+global_route_checked $reports/7_congestion.rpt $reports/7_fix_congestion.txt \
+    $reports/6_congestion_accepted.rpt -end_incremental
+
+detailed_route \
+    -output_drc           $reports/7_route_drc.rpt \
+    -droute_end_iter      $route_iterations \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1]
+
+# ==================================================================
 # Fill and supplies
 # ==================================================================
 

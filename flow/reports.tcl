@@ -154,15 +154,12 @@ proc global_route_checked {report_file summary_file accepted_file args} {
     tee -variable text [list global_route {*}$args -congestion_report_file $report_file]
 
     # An incremental route that stores no congestion markers writes the
-    # markers of the stage's earlier route into its report, so that
-    # route's edges and its finding on free tracks are judged again.
+    # markers of an earlier route into its report. Where the stage's own
+    # earlier route wrote them, its finding on free tracks stands, and
+    # otherwise only the count against the accepted edges decides.
+    set free_tracks [regexp {all have free tracks} $text]
     if {[regexp {stored no congestion markers} $text]} {
-        if {![info exists ::route_free_tracks($report_file)]} {
-            error "global route stored no congestion markers, and no earlier route wrote $report_file"
-        }
-        set free_tracks $::route_free_tracks($report_file)
-    } else {
-        set free_tracks [regexp {all have free tracks} $text]
+        set free_tracks [expr {[info exists ::route_free_tracks($report_file)] && $::route_free_tracks($report_file)}]
     }
     set ::route_free_tracks($report_file) $free_tracks
     set summary [open $summary_file a]

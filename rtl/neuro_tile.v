@@ -68,15 +68,6 @@ module neuro_tile #(
   // Configuration ring and handshake
   // ----------------------------------------------------------------
 
-  // The ring outputs are held off by the synchronized ring reset in the
-  // same way, because the next tile samples them on ring_clk with no
-  // synchronizer.
-  wire [7:0]  ring_out_data_stage;
-  wire        ring_out_valid_stage;
-
-  assign ring_out_data  = ring_out_data_stage & {8{ring_reset_n}};
-  assign ring_out_valid = ring_out_valid_stage & ring_reset_n;
-
   wire        config_req;
   wire        command_write;
   wire [3:0]  command_target;
@@ -93,8 +84,8 @@ module neuro_tile #(
     .ring_rst_n      (ring_reset_n),
     .ring_in_data    (ring_in_data),
     .ring_in_valid   (ring_in_valid),
-    .ring_out_data   (ring_out_data_stage),
-    .ring_out_valid  (ring_out_valid_stage),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid),
     .req             (config_req),
     .command_write   (command_write),
     .command_target  (command_target),
