@@ -12,8 +12,8 @@ endif
 # ==================================================================
 
 PNR_DIR        ?= build/pnr
-PNR_NETLIST    ?= $(SYNTH_DIR)/neuro_tile.v
-PNR_SDC        ?= $(SYNTH_DIR)/neuro_tile.sdc
+PNR_NETLIST    ?= $(FROZEN_SYNTH_DIR)/neuro_tile.v
+PNR_SDC        ?= $(FROZEN_SYNTH_DIR)/neuro_tile.sdc
 PNR_SRAM_VIEWS ?= $(VIEWS_DIR)
 PNR_THREADS    := 4
 PNR_IMAGE      ?= $(PNR_DIR)/images/4_scan.png
@@ -33,7 +33,7 @@ export PNR_DIR PNR_NETLIST PNR_SDC PNR_SRAM_VIEWS PNR_LAYOUT
 
 .PHONY: pnr-congestion-image
 .PHONY: pnr pnr-floorplan pnr-pdn pnr-place pnr-scan pnr-image pnr-early \
-        pnr-cts pnr-route pnr-fix pnr-gds pnr-route-image check-floorplan check-floorplan-fails \
+        pnr-mend pnr-cts pnr-route pnr-fix pnr-gds pnr-route-image check-floorplan check-floorplan-fails \
         check-utilization-fails check-reset-timing check-reset-timing-fails
 
 pnr: pnr-scan check-floorplan
@@ -42,6 +42,7 @@ pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
 pnr-pdn:       $(PNR_DIR)/2_pdn.odb
 pnr-place:     $(PNR_DIR)/3_place.odb
 pnr-scan:      $(PNR_DIR)/4_scan.odb
+pnr-mend:      $(PNR_DIR)/4_mend.odb
 pnr-cts:       $(PNR_DIR)/5_cts.odb
 pnr-route:     $(PNR_DIR)/6_route.odb
 pnr-fix:       $(PNR_DIR)/7_fix.odb
@@ -78,7 +79,8 @@ PNR_PLACE_INPUTS     := $(PNR_COMMON) flow/place.tcl $(PNR_DIR)/2_pdn.odb
 PNR_SCAN_INPUTS      := $(PNR_COMMON) flow/scan_stitch.tcl $(PNR_DIR)/3_place.odb
 PNR_CTS_INPUTS       := $(PNR_COMMON) flow/cts.tcl flow/reports.tcl flow/reset_tree.tcl tools/hooks/cts_options.tcl $(PNR_DIR)/4_scan.odb
 PNR_ROUTE_INPUTS     := $(PNR_COMMON) flow/route.tcl flow/reports.tcl $(PNR_DIR)/5_cts.odb
-PNR_FIX_INPUTS       := $(PNR_COMMON) flow/fix.tcl flow/antenna.tcl flow/reports.tcl $(PNR_DIR)/6_route.odb
+PNR_FIX_INPUTS       := $(PNR_COMMON) flow/fix.tcl flow/antenna.tcl flow/reports.tcl flow/ring_reset.tcl $(PNR_DIR)/6_route.odb
+PNR_MEND_INPUTS      := $(PNR_COMMON) flow/mend_placed.tcl flow/ring_reset.tcl $(PNR_DIR)/4_scan.odb
 
 $(PNR_DIR)/stamps/1_floorplan: $(PNR_FLOORPLAN_INPUTS) FORCE
 	$(call write_stamp,$(PNR_FLOORPLAN_INPUTS),$(PNR_SETTINGS))
@@ -101,8 +103,11 @@ $(PNR_DIR)/stamps/6_route: $(PNR_ROUTE_INPUTS) FORCE
 $(PNR_DIR)/stamps/7_fix: $(PNR_FIX_INPUTS) FORCE
 	$(call write_stamp,$(PNR_FIX_INPUTS),$(PNR_SETTINGS) $(shell openroad -version))
 
+$(PNR_DIR)/stamps/4_mend: $(PNR_MEND_INPUTS) FORCE
+	$(call write_stamp,$(PNR_MEND_INPUTS),$(PNR_SETTINGS))
+
 # The stages of the frozen base time the SRAMs on their typical view
-BASE_STAGES := $(foreach stage,1_floorplan 2_pdn 3_place 4_scan 5_cts 6_route 7_fix,$(PNR_DIR)/$(stage).odb)
+BASE_STAGES := $(foreach stage,1_floorplan 2_pdn 3_place 4_scan 4_mend 5_cts 6_route 7_fix,$(PNR_DIR)/$(stage).odb)
 $(BASE_STAGES): export PNR_SRAM_TIMING := $(PNR_SRAM_TIMING)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/stamps/1_floorplan
@@ -116,6 +121,10 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/stamps/3_place
 
 $(PNR_DIR)/4_scan.odb: $(PNR_DIR)/stamps/4_scan
 	$(call pnr_stage,scan_stitch,4_scan)
+
+# The placed layout with the ring reset mend, for the checks against rtl/
+$(PNR_DIR)/4_mend.odb: $(PNR_DIR)/stamps/4_mend
+	$(call pnr_stage,mend_placed,4_mend)
 
 $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/stamps/5_cts
 	$(call pnr_stage,cts,5_cts)
@@ -218,18 +227,19 @@ pnr-early: $(PNR_DIR)/4_scan.odb $(SRAM_SIGNOFF_VIEWS)
 	signoff run signoff/neuro_tile.toml --early $(PNR_DIR)/4_scan.def --out $(PNR_DIR)/early
 
 # ==================================================================
-# Core reset assertion timing
+# Reset assertion timing
 # ==================================================================
 
-# The placed layout by default, with estimated wires and ideal clocks.
+# The placed layout with the ring reset mend by default, with estimated
+# wires and ideal clocks.
 # RESET_TIMING_STAGE=7_fix times the routed layout from its SPEF with
 # propagated clocks. An ECO's database is given by RESET_TIMING_DB,
 # with its SPEF and period. The rules name no stage database as a
 # prerequisite, so that a check never starts the flow, and a missing
 # input fails in the script.
-RESET_TIMING_STAGE  ?= 4_scan
+RESET_TIMING_STAGE  ?= 4_mend
 RESET_TIMING_DB     ?= $(PNR_DIR)/$(RESET_TIMING_STAGE).odb
-RESET_TIMING_SPEF   ?= $(if $(filter 4_scan,$(RESET_TIMING_STAGE)),,$(foreach corner,slow fast,$(PNR_DIR)/$(RESET_TIMING_STAGE)_$(corner).spef))
+RESET_TIMING_SPEF   ?= $(if $(filter 4_%,$(RESET_TIMING_STAGE)),,$(foreach corner,slow fast,$(PNR_DIR)/$(RESET_TIMING_STAGE)_$(corner).spef))
 RESET_TIMING_PERIOD ?=
 RESET_TIMING_HOLD_UNCERTAINTY ?=
 RESET_TIMING_GATES  ?= 0

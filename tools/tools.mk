@@ -16,6 +16,9 @@ TECH_LEF       := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF       := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef
 
 RTL            ?= $(sort $(wildcard rtl/*.v))
+
+# Sources of synthesis: rtl/, or the layouts' copy of eco/frozen.mk
+SYNTH_SOURCES  ?= $(RTL)
 SYNTH_SDC      := constraints/neuro_tile.sdc
 
 # ==================================================================
@@ -121,11 +124,11 @@ $(VIEWS_DIR)/%.lef: $(SRAM_KIT)/lef/%.lef
 # Synthesis
 # ==================================================================
 
-SYNTH_INPUTS   := $(RTL) $(SYNTH_SDC) tools/synth.tcl $(ALL_LIBERTY) $(TECH_LEF) $(CELL_LEF)
+SYNTH_INPUTS   := $(SYNTH_SOURCES) $(SYNTH_SDC) tools/synth.tcl $(ALL_LIBERTY) $(TECH_LEF) $(CELL_LEF)
 
 # Settings that synth.tcl reads from the environment
 SYNTH_SETTINGS  = SYNTH_THREADS=$(THREADS) SYNTH_LIBERTY="$(ALL_LIBERTY)" \
-                  SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" SYNTH_RTL="$(RTL)" \
+                  SYNTH_LEF="$(TECH_LEF) $(CELL_LEF)" SYNTH_RTL="$(SYNTH_SOURCES)" \
                   SYNTH_SDC=$(SYNTH_SDC) CLK_PERIOD=$(SYNTH_PERIOD) SYNTH_DEFINES="$(RTL_DEFINES)"
 
 synth: $(SYNTH_DIR)/neuro_tile.v $(SRAM_LEF)
@@ -134,7 +137,7 @@ $(SYNTH_DIR)/inputs.stamp: $(SYNTH_INPUTS) FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(SYNTH_PERIOD) $(REPORT_PERIODS) $(THREADS) $(shell gatesyn --version)$(if $(RTL_DEFINES), defines $(RTL_DEFINES)))
 
 $(SYNTH_DIR)/neuro_tile.v: $(SYNTH_DIR)/inputs.stamp
-	@test -n "$(RTL)" || { echo "synthesis: no rtl/*.v"; exit 1; }
+	@test -n "$(SYNTH_SOURCES)" || { echo "synthesis: no RTL files"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_SETTINGS) SYNTH_OUT=$(SYNTH_DIR) REPORT_PERIODS="$(REPORT_PERIODS)" \
 	    gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
