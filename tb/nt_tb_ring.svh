@@ -33,6 +33,15 @@ longint      ring_packet_edge = 0;
 
 longint      ring_commands = 0;
 
+// ring reset: ring_clk edges counted when ring_rst_n last fell and rose
+longint      ring_reset_fall_edge = 0;
+longint      ring_reset_rise_edge = 0;
+real         ring_edge_time = 0.0;
+real         ring_reset_move_time = -1.0;
+
+// bytes of the packet that the last ring reset cut on ring_out
+logic [7:0]  ring_rx_cut[$];
+
 // ------------------------------------------------------------------
 // Ring clock
 // ------------------------------------------------------------------
@@ -43,6 +52,7 @@ initial begin : ring_clock
   forever begin
     #(ring_period / 2.0);
     ring_sample();
+    ring_edge_time = $realtime;
     ring_clk = 1'b1;
     ring_edge_count++;
     #(ring_period / 4.0);
@@ -64,13 +74,38 @@ function automatic void ring_drive();
   ring_driven_valid = entry[8];
 endfunction
 
+// The ring stage takes ring_rst_n through two flops on ring_clk. The next
+// stage samples ring_out as usual up to the second edge after the fall,
+// both outputs at 0 from the third edge until the second after the rise,
+// and ring_out_valid low at the third after the rise as well.
 function automatic void ring_sample();
+  longint edge_number;
+  bit     in_reset;
+  bit     stage_reset;
+  bit     held_low;
+  string  edge_name;
+  if ($realtime == ring_reset_move_time)
+    fail("ring_rst_n moved on a ring_clk edge");
   if (!ring_checks)
     return;
-  if (!ring_rst_n) begin
-    if (ring_out_valid)
-      fail("ring_out_valid high in ring reset");
-    ring_rx_partial.delete();
+
+  // ring reset in force at this edge
+  edge_number = ring_edge_count + 1;
+  in_reset = !ring_rst_n && edge_number >= ring_reset_fall_edge + 3;
+  stage_reset = in_reset || edge_number <= ring_reset_rise_edge + 2;
+  held_low = stage_reset || edge_number <= ring_reset_rise_edge + 3;
+  if (held_low) begin
+    edge_name = in_reset
+        ? $sformatf("edge %0d after ring_rst_n fell", edge_number - ring_reset_fall_edge)
+        : $sformatf("edge %0d after ring_rst_n rose", edge_number - ring_reset_rise_edge);
+    if (ring_out_valid !== 1'b0)
+      fail($sformatf("ring_out_valid %b at ring_clk %s", ring_out_valid, edge_name));
+    else if (stage_reset && ring_out_data !== 8'h00)
+      fail($sformatf("ring_out_data %h at ring_clk %s", ring_out_data, edge_name));
+    if (ring_rx_partial.size() > 0) begin
+      ring_rx_cut = ring_rx_partial;
+      ring_rx_partial.delete();
+    end
     return;
   end
   if (ring_rx_closed && ring_out_valid)
@@ -91,6 +126,32 @@ function automatic void ring_sample();
     ring_rx_close();
   end
 endfunction
+
+// Edges are counted when ring_rst_n moves, which the bench does only away
+// from ring_clk edges, where the count is unambiguous.
+always @(ring_rst_n) begin
+  ring_reset_move_time = $realtime;
+  if (ring_edge_count > 0 && $realtime == ring_edge_time)
+    fail("ring_rst_n moved on a ring_clk edge");
+  if (!ring_rst_n) begin
+    ring_reset_fall_edge = ring_edge_count;
+    ring_rx_cut.delete();
+  end else if (ring_edge_count > 0) begin
+    if (ring_edge_count - ring_reset_fall_edge < 3)
+      fail($sformatf("ring_rst_n low for %0d ring_clk edges, fewer than 3",
+                     ring_edge_count - ring_reset_fall_edge));
+    ring_reset_rise_edge = ring_edge_count;
+  end
+end
+
+// ring_out holds between ring_clk edges from the fall of ring_rst_n until the
+// third edge after its rise
+always @(ring_out_valid or ring_out_data) begin
+  if (ring_checks && $realtime != ring_edge_time
+      && (!ring_rst_n || ring_edge_count < ring_reset_rise_edge + 3))
+    fail($sformatf("ring_out changed between ring_clk edges in a ring reset: valid %b data %h",
+                   ring_out_valid, ring_out_data));
+end
 
 function automatic void ring_rx_close();
   foreach (ring_rx_partial[i])

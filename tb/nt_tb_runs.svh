@@ -42,11 +42,10 @@ task automatic ring_forward(input logic [7:0] header, input int length);
   end
 endtask
 
+// Drops ring_rst_n in mid-cycle. ring_out carries on up to the second
+// edge after it, and the ring monitor checks it from then on.
 task automatic ring_reset_enter();
   ring_rst_n = 1'b0;
-  #0.01;
-  if (ring_out_valid)
-    fail("ring_out_valid did not fall at ring reset");
 endtask
 
 // Releases the ring reset in mid-cycle and returns at the given edge after
@@ -58,6 +57,25 @@ task automatic ring_reset_release(input int edges = RING_RELEASE_EDGES);
   ring_rst_n = 1'b1;
   ring_wait_edges(edges);
 endtask
+
+// Takes what arrived around a ring reset of a tile that was answering a
+// command: whole responses only, and the packet that the reset cut, if any,
+// begins as a response.
+function automatic void ring_reset_take_responses(input string where);
+  int length;
+  while (ring_rx_lengths.size() > 0) begin
+    length = ring_rx_lengths.pop_front();
+    if (length != RESPONSE_BYTES || ring_rx_bytes[0] != {4'h0, RING_RESPONSE})
+      fail($sformatf("ring packet of %0d bytes with header %h %s", length, ring_rx_bytes[0],
+                     where));
+    repeat (length)
+      void'(ring_rx_bytes.pop_front());
+    void'(ring_rx_edges.pop_front());
+  end
+  if (ring_rx_cut.size() > 0 && ring_rx_cut[0] != {4'h0, RING_RESPONSE})
+    fail($sformatf("ring packet cut with header %h %s", ring_rx_cut[0], where));
+  ring_rx_flush();
+endfunction
 
 task automatic ring_expect_tile_id(input logic [7:0] tile_id, input string where);
   logic [7:0]  status;
@@ -134,6 +152,9 @@ task automatic run_ring_reset();
   logic [31:0] new_word;
   logic [31:0] data;
   logic [7:0]  status;
+  logic [7:0]  sent[$];
+  logic [7:0]  expected;
+  int          cut_length;
   int          kept;
   int          written;
 
@@ -149,7 +170,7 @@ task automatic run_ring_reset();
   ring_reset_enter();
   ring_wait_edges(RING_RESET_CYCLES + 4);
   ring_reset_release();
-  ring_rx_flush();
+  ring_reset_take_responses("after a reset in mid-packet");
   ring_expect_tile_id(tile_id[7:0], "after a reset in mid-packet");
 
   // reset in mid-handshake, then a command in the first cycle after it
@@ -164,10 +185,59 @@ task automatic run_ring_reset();
       ring_expect_quiet("before the reset that cut the handshake");
     ring_wait_edges(RING_RESET_CYCLES);
     ring_reset_release();
-    ring_rx_flush();
+    ring_reset_take_responses($sformatf("after a reset %0d cycles into a handshake", delay));
     ring_expect_tile_id(tile_id[7:0], $sformatf("after a reset %0d cycles into a handshake",
                                                 delay));
   end
+
+  // a forwarded packet goes on up to the second edge after the fall and is cut there
+  for (int lead = 0; lead <= 6; lead += 3) begin
+    sent.delete();
+    sent.push_back({4'h2, 4'hB});
+    for (int i = 1; i < 12; i++)
+      sent.push_back(8'($urandom));
+    ring_tx_starts.delete();
+    @(posedge ring_clk);
+    foreach (sent[i])
+      ring_put(sent[i]);
+    ring_gap();
+    ring_wait_edges(lead);
+    #(ring_period * 0.6);
+    ring_reset_enter();
+    ring_wait_edges(RING_RESET_CYCLES);
+    ring_reset_release();
+    ring_wait_sent();
+    ring_wait_edges(2);
+
+    // The stage takes byte i at edge ring_tx_starts[0] + i and the monitor
+    // sees it one edge later, up to the second edge after the fall.
+    ring_expect_quiet($sformatf("after a reset %0d cycles into a forwarded packet", lead));
+    cut_length = int'(ring_reset_fall_edge + 2 - ring_tx_starts[0]);
+    if (ring_rx_cut.size() != cut_length)
+      fail($sformatf("forwarded packet cut after %0d bytes, expected %0d, reset %0d cycles in",
+                     ring_rx_cut.size(), cut_length, lead));
+    foreach (ring_rx_cut[i]) begin
+      expected = i == 0 ? {sent[0][7:4] - 4'h1, sent[0][3:0]} : sent[i];
+      if (ring_rx_cut[i] !== expected)
+        fail($sformatf("byte %0d of a forwarded packet cut by a ring reset is %h, expected %h",
+                       i, ring_rx_cut[i], expected));
+    end
+    ring_rx_flush();
+    ring_expect_tile_id(tile_id[7:0],
+                        $sformatf("after a reset %0d cycles into a forwarded packet", lead));
+  end
+
+  // a packet to forward whose header arrives on the edge that ends the reset
+  // is ignored whole, so ring_out_valid stays low at the third edge after the rise
+  @(posedge ring_clk);
+  #(ring_period * 0.6);
+  ring_reset_enter();
+  ring_wait_edges(RING_RESET_CYCLES);
+  ring_reset_release(RING_RELEASE_EDGES - 1);
+  ring_put_command(1'b1, 4'h3, TARGET_CONTROL, REG_TILE_ID, 32'h0);
+  ring_gap();
+  ring_wait_sent();
+  ring_expect_silence(SILENCE_RING_CYCLES, "a packet to forward that began on the release edge");
 
   // a packet whose header arrives on the edge that ends the reset is ignored whole
   @(posedge ring_clk);
@@ -185,10 +255,13 @@ task automatic run_ring_reset();
   @(posedge ring_clk);
   #(ring_period * 0.6);
   ring_reset_enter();
+
+  // queued so that the first byte arrives at the third edge, with the stage in reset
+  ring_wait_edges(2);
   for (int i = 0; i < 4; i++)
     ring_put_command(1'b0, 4'h0, TARGET_CONTROL, REG_TILE_ID, 32'h0);
   ring_gap();
-  ring_wait_edges(3);
+  ring_wait_edges(1);
   ring_reset_release();
   ring_wait_sent();
   ring_expect_silence(SILENCE_RING_CYCLES, "a packet that started in ring reset");
@@ -204,14 +277,17 @@ task automatic run_ring_reset();
     ring_check(1'b1, 8'd0, 16'(240 + delay), old_word, STATUS_OK);
     ring_put_command(1'b1, 4'h0, 8'd0, 16'(240 + delay), new_word);
     ring_gap();
-    while (ring_tx.size() > 1)
+
+    // The stage takes the reset at the second edge after the fall, so the
+    // fall comes two bytes before the end of the write.
+    while (ring_tx.size() > 3)
       @(posedge ring_clk);
     ring_wait_edges(delay);
     #(ring_period * 0.6);
     ring_reset_enter();
     ring_wait_edges(RING_RESET_CYCLES);
     ring_reset_release();
-    ring_rx_flush();
+    ring_reset_take_responses($sformatf("after the reset that cut write %0d", delay));
     ring_command(1'b0, 8'd0, 16'(240 + delay), 32'h0, status, data);
     if (status != STATUS_OK)
       fail($sformatf("read in the first cycle after a ring reset: status %0d", status));

@@ -39,6 +39,7 @@ module ring_pair_tb #(
   localparam logic [7:0]  SYNAPSE_TARGET = 8'd1;
   localparam logic [8:0]  SYNAPSE_ADDR   = 9'h1a5;
   localparam logic [31:0] PASSING_DATA   = 32'h0000_00ee;
+  localparam logic [31:0] CUT_DATA       = 32'h0000_00ab;
 
   typedef logic [7:0] packet_t [$];
 
@@ -59,6 +60,9 @@ module ring_pair_tb #(
   logic rst_n;
   logic ring_rst_n;
 
+  // A tile's ring reset is the common one, or its own bit held low alone
+  logic [TILES-1:0] own_ring_rst_n;
+
   // Link n enters tile n, and link TILES returns to the master
   logic [7:0]            master_data;
   logic                  master_valid;
@@ -78,7 +82,7 @@ module ring_pair_tb #(
       .clk            (clk),
       .rst_n          (rst_n),
       .ring_clk       (ring_clk),
-      .ring_rst_n     (ring_rst_n),
+      .ring_rst_n     (ring_rst_n & own_ring_rst_n[tile]),
       .west_data      (32'd0),
       .west_valid     (1'b0),
       .west_ready     (west_ready),
@@ -127,8 +131,18 @@ module ring_pair_tb #(
   end
 
   initial begin
-    master_data  = 8'd0;
-    master_valid = 1'b0;
+    master_data    = 8'd0;
+    master_valid   = 1'b0;
+    own_ring_rst_n = '1;
+  end
+
+  // Rising edges of ring_clk, counted, and the time of the last one
+  longint ring_edges     = 0;
+  real    ring_edge_time = 0.0;
+
+  always @(posedge ring_clk) begin
+    ring_edges++;
+    ring_edge_time = $realtime;
   end
 
   // ------------------------------------------------------------------
@@ -157,6 +171,26 @@ module ring_pair_tb #(
           bytes = "";
         end
       end
+    end
+  end
+
+  // Link 1 as tile 1 takes it at each edge, sampled at the falling edge
+  // before, and its changes away from a rising edge
+  bit         link_watch = 1'b0;
+  logic [8:0] link_samples [longint];
+  int         link_moves = 0;
+  real        link_move_phase = 0.0;
+
+  always @(negedge ring_clk) begin
+    if (link_watch)
+      link_samples[ring_edges + 1] = {link_valid[1], link_data[1]};
+  end
+
+  always @(link_valid[1] or link_data[1]) begin
+    if (link_watch && $realtime != ring_edge_time) begin
+      if (link_moves == 0)
+        link_move_phase = ($realtime - ring_edge_time) / RING_PERIOD;
+      link_moves++;
     end
   end
 
@@ -270,6 +304,120 @@ module ring_pair_tb #(
   endtask
 
   // ------------------------------------------------------------------
+  // Ring reset of tile 0 alone
+  // ------------------------------------------------------------------
+
+  // The master writes CUT_DATA to TILE_ID of tile 1 through tile 0, and
+  // tile 0's own ring reset falls at the given phase of the cycle after it
+  // takes byte taken. Tile 0's outputs hold between edges, tile 1 takes
+  // them as usual up to the second edge after the fall and as 0 from the
+  // third until the second after the rise, and valid low at the third.
+  // Tile 1 answers OK and keeps CUT_DATA if all 8 bytes reached it, else it
+  // drops the write unanswered. Tile 0 takes a read in the first cycle
+  // that it may, with valid low at the second edge after the rise.
+  task automatic reset_cut(input int taken, input real phase, output bit pass,
+                           output string detail);
+    packet_t     packet    = write_command(1, CONTROL_TARGET, TILE_ID_ADDR, CUT_DATA);
+    packet_t     forwarded = with_hop(packet, 0);
+    longint      header_edge;
+    longint      fall_edge;
+    longint      rise_edge;
+    int          delivered;
+    string       answers [$];
+    string       expected;
+    logic [8:0]  sample;
+    logic [31:0] kept_id;
+    bit          step_pass [3];
+    string       step_detail [3];
+
+    for (int link = 1; link <= TILES; link++)
+      seen[link].delete();
+    link_samples.delete();
+    link_moves = 0;
+    link_watch = 1'b1;
+
+    // write, with tile 0's reset falling under it
+    fork
+      send(packet);
+      begin
+        @(posedge master_valid);
+        @(posedge ring_clk);
+        repeat (taken) @(posedge ring_clk);
+        #(RING_PERIOD * phase);
+        own_ring_rst_n[0] = 1'b0;
+        fall_edge = ring_edges;
+      end
+    join
+
+    // edges are counted away from the rising edge, where the count is settled
+    header_edge = fall_edge - taken;
+    delivered = 0;
+    for (int index = 0; index < forwarded.size(); index++)
+      if (header_edge + index + 1 <= fall_edge + 2)
+        delivered++;
+    kept_id = delivered == forwarded.size() ? CUT_DATA : {24'd0, tile_id(1)};
+
+    // release once tile 1 has answered, then a read at once and through both tiles
+    repeat (QUIET) @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    own_ring_rst_n[0] = 1'b1;
+    rise_edge = ring_edges;
+    answers = seen[TILES];
+    repeat (2) @(posedge ring_clk);
+    exchange(read_command(1, CONTROL_TARGET, TILE_ID_ADDR), response(0, OK, kept_id),
+             step_pass[0], step_detail[0]);
+    link_watch = 1'b0;
+    exchange(read_command(0, CONTROL_TARGET, TILE_ID_ADDR), response(0, OK, tile_id(0)),
+             step_pass[1], step_detail[1]);
+    exchange(write_command(1, CONTROL_TARGET, TILE_ID_ADDR, tile_id(1)), response(0, OK, 0),
+             step_pass[2], step_detail[2]);
+
+    // tile 0's outputs
+    pass = link_moves == 0;
+    detail = $sformatf("tile 0 out changed between edges, first %0.2f cycles after one (%0d changes)",
+                       link_move_phase, link_moves);
+    for (longint edge_number = header_edge + 1; pass && edge_number <= rise_edge + 3;
+         edge_number++) begin
+      int index = int'(edge_number - header_edge - 1);
+      if (!link_samples.exists(edge_number)) begin
+        pass   = 1'b0;
+        detail = $sformatf("link 1 not sampled at edge %0d", edge_number);
+        break;
+      end
+      sample = link_samples[edge_number];
+      if (edge_number <= fall_edge + 2 && index < forwarded.size())
+        pass = sample === {1'b1, forwarded[index]};
+      else if (edge_number > fall_edge + 2 && edge_number <= rise_edge + 2)
+        pass = sample === 9'h000;
+      else
+        pass = sample[8] === 1'b0;
+      if (!pass)
+        detail = $sformatf("tile 0 out at edge %0d after its reset fell: valid %b data %02x",
+                           edge_number - fall_edge, sample[8], sample[7:0]);
+    end
+
+    // tile 1 answers the whole write alone
+    expected = delivered == forwarded.size() ? text(response(0, OK, 0)) : "";
+    if (pass && !(answers.size() == 0 && expected == "")
+        && !(answers.size() == 1 && answers[0] == expected)) begin
+      pass   = 1'b0;
+      detail = $sformatf("tile 1 got %0d of %0d bytes and answered %s", delivered,
+                         forwarded.size(), join_packets(answers));
+    end
+
+    // the ring after the release
+    foreach (step_pass[step]) begin
+      if (pass && !step_pass[step]) begin
+        pass   = 1'b0;
+        detail = {"after the release: ", step_detail[step]};
+      end
+    end
+    if (pass)
+      detail = $sformatf("tile 1 got %0d of %0d bytes, %s", delivered, forwarded.size(),
+                         delivered == forwarded.size() ? "wrote and answered OK" : "no response");
+  endtask
+
+  // ------------------------------------------------------------------
   // Check table
   // ------------------------------------------------------------------
 
@@ -365,6 +513,14 @@ module ring_pair_tb #(
       exchange(read_command(tile, CONTROL_TARGET, TILE_ID_ADDR), response(0, OK, tile_id(tile)), id_pass, id_detail);
       exchange(read_command(tile, SYNAPSE_TARGET, SYNAPSE_ADDR), response(0, OK, synapse_word(tile)), pass, detail);
       record($sformatf("tile %0d values kept", tile), id_pass && pass, id_pass ? detail : id_detail);
+    end
+
+    // Tile 0's ring reset alone, falling a fraction of a cycle after it
+    // takes a data byte, or just before tile 1 takes the last one
+    for (int taken = 4; taken <= 7; taken++) begin
+      real phase = taken == 7 ? 0.95 : 0.3;
+      reset_cut(taken, phase, pass, detail);
+      record($sformatf("tile 0 reset %0.2f after byte %0d", phase, taken), pass, detail);
     end
 
     record("ring outputs known", unknown_samples == 0, $sformatf("%0d unknown valid samples", unknown_samples));
