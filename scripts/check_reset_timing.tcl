@@ -196,15 +196,15 @@ reached_from a rst_n $first_stage
 reached_from d ring_rst_n $ring_first_stage
 
 # ==================================================================
-# (b), (c) and (e) Hold from the second stages
+# (b), (c), (e) and (f) Timing from the second stages
 # ==================================================================
 
-# The SRAM selects and the mesh and ring outputs are gated by the
-# synchronized resets, and sign-off times those gates. What it does not
-# time is the clear arcs of the registers behind the other SRAM inputs
-# and the outputs: a word latched on the edge that launches the reset
-# needs its address and data held past that edge, and so does each
-# output, which the next tile samples with no synchronizer.
+# The SRAM selects and the mesh outputs are gated by the synchronized
+# core reset, and sign-off times those gates. What it does not time is
+# the clear arcs of the registers behind the other SRAM inputs and the
+# outputs: a word latched on the edge that launches the reset needs its
+# address and data held past that edge, and so does each output, which
+# the next tile samples with no synchronizer.
 
 # Worst path end from a second stage to each pin of a list, as a
 # dict of endpoint name and path end
@@ -252,18 +252,23 @@ if {[llength $gate_enables] > 0} {
              [expr {$worst eq "" ? "none" : [format %.3f [get_property $worst slack]]}]]
 }
 
-set ring_hold_ends [worst_ends $ring_second_stage [concat $ring_outputs $scan_outputs] min fast]
-set worst          [worst_of $ring_hold_ends]
-set ring_reached   [dict size [dict filter $ring_hold_ends script {name end} {expr {[string match ring_out* $name]}}]]
-if {$worst eq ""} {
-    result e "hold to ring ports" 0 "no path from the ring second stage"
-} else {
+# The ring outputs clear only through their registers' clear pins, so
+# both edges of that window are judged here: hold at the fast corner
+# (e) and setup at the slow one (f), against the ports' budgets.
+foreach {item check path_delay corner} {e hold min fast f setup max slow} {
+    set ring_ends    [worst_ends $ring_second_stage [concat $ring_outputs $scan_outputs] $path_delay $corner]
+    set worst        [worst_of $ring_ends]
+    set ring_reached [dict size [dict filter $ring_ends script {name end} {expr {[string match ring_out* $name]}}]]
+    if {$worst eq ""} {
+        result $item "$check to ring ports" 0 "no path from the ring second stage"
+        continue
+    }
     set slack [get_property $worst slack]
-    result e "hold to ring ports" [expr {$slack >= 0.0 && $ring_reached == [llength $ring_outputs]}] \
+    result $item "$check to ring ports" [expr {$slack >= 0.0 && $ring_reached == [llength $ring_outputs]}] \
         [format "worst slack %.3f ns at %s, %d of %d ring outputs and %d scan outputs reached" $slack \
              [get_full_name [get_property $worst endpoint]] $ring_reached [llength $ring_outputs] \
-             [expr {[dict size $ring_hold_ends] - $ring_reached}]]
-    dict set worst_paths e [list $ring_second_stage min fast [get_property $worst endpoint]]
+             [expr {[dict size $ring_ends] - $ring_reached}]]
+    dict set worst_paths $item [list $ring_second_stage $path_delay $corner [get_property $worst endpoint]]
 }
 
 # ==================================================================
@@ -276,7 +281,6 @@ foreach {check name from pins path_delay corner} [list \
         setup "SRAM inputs"          $second_stage      $sram_inputs                          max slow \
         setup "mesh outputs"         $second_stage      $mesh_outputs                         max slow \
         setup "register D pins"      $second_stage      $data_pins                            max slow \
-        setup "ring and scan ports"  $ring_second_stage [concat $ring_outputs $scan_outputs]  max slow \
         setup "ring register D pins" $ring_second_stage $data_pins                            max slow] {
     set worst [worst_of [worst_ends $from $pins $path_delay $corner]]
     if {$worst eq ""} {
