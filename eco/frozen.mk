@@ -41,10 +41,14 @@ $(FROZEN_DIR)/rtl/copied: $(FROZEN_DIR)/inputs.stamp
 # ==================================================================
 
 # The layouts' netlist. A derivative passes its own folder and defines.
+# The make call below builds it with the synthesis rules, so this rule
+# stands only where the synthesis folder is another.
 frozen-synth: $(FROZEN_SYNTH_DIR)/neuro_tile.v
 
+ifneq ($(abspath $(SYNTH_DIR)),$(abspath $(FROZEN_SYNTH_DIR)))
 $(FROZEN_SYNTH_DIR)/neuro_tile.v: $(FROZEN_DIR)/rtl/copied FORCE
 	$(MAKE) synth SYNTH_SOURCES="$(FROZEN_RTL)" SYNTH_DIR=$(FROZEN_SYNTH_DIR)
 
 $(FROZEN_SYNTH_DIR)/neuro_tile.sdc: $(FROZEN_SYNTH_DIR)/neuro_tile.v
 	@test -f $@
+endif
