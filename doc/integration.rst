@@ -211,11 +211,12 @@ Both resets pass through two-flop synchronizers inside the tile, which sample
 them on rising edges of their clock in both directions, so the chip can drive
 them from its reset logic without synchronizing them. From the edge at which a
 reset takes effect, the synchronized core reset holds every SRAM select off
-and the mesh outputs low, and the synchronized ring reset holds
-``ring_out_valid`` and ``ring_out_data`` low, along timed data paths. These
-outputs therefore change only just after rising edges of their clock, in a
-reset as at any other time, and no SRAM latches an access and no mesh transfer
-takes place while the registers clear. Each clock must run while its reset pin
+and the mesh outputs low along timed data paths, and the synchronized ring
+reset clears the registers behind ``ring_out_valid`` and ``ring_out_data``
+on paths launched at that edge. Every output therefore changes only just
+after a rising edge of its clock, in a reset as at any other time, and no
+SRAM latches an access and no mesh transfer takes place while the registers
+clear. Each clock must run while its reset pin
 is low, for at least three rising edges, and the outputs of its domain clear
 at the second of them. Each domain can be reset alone while the other runs on,
 and the ports in each case are given in the Interface, section 6. After a core
@@ -253,8 +254,8 @@ router can drop it in the cycle of a presentation. Its path inside the tile
 has the same budget of 6.8 ns at 76 MHz (6.56 ns at 79 MHz, 5.39 ns at
 95 MHz) for the buffer tree and the enable logic.
 
-All outputs come from flops, and the mesh and ring outputs pass an AND gate
-with the synchronized reset of their domain on the way (section 5). The
+All outputs come from flops, and the mesh outputs pass an AND gate with the
+synchronized core reset on the way (section 5). The
 constraints drive the inputs from a ``sky130_fd_sc_hd__buf_4``, load the mesh
 outputs with 20 fF and the ring and scan outputs with 10 fF, and hold all nets
 to a transition of 0.5 ns. ``rst_n``, ``ring_rst_n`` and ``scan_en`` belong to

@@ -112,12 +112,14 @@ check judges it. At release the selects follow the enables again from the edge
 at which the synchronizer rises, and every enable is then low until the core
 starts work.
 
-The synchronized ring reset gates ``ring_out_valid`` and ``ring_out_data`` in
-the same way. From the edge at which the ring reset leaves its synchronizer
-they fall along timed data paths, settled before the next edge, while the
-ring stage registers clear through their clear pins. The ring outputs
-therefore change only just after rising edges of ``ring_clk``, in a ring
-reset as at any other time.
+The ring outputs ``ring_out_valid`` and ``ring_out_data`` come straight from
+the ring stage's registers, which the synchronized ring reset clears through
+their clear pins. That path starts at the rising edge of ``ring_clk`` at
+which the ring reset leaves its synchronizer, so the ring outputs change
+only just after rising edges of ``ring_clk``, in a ring reset as at any
+other time. Sign-off's timing does not follow clear pins to an output, so
+the project's reset timing check times this path against the ring ports'
+budgets, setup at the slow corner and hold at the fast one.
 
 After power-up the core registers are undefined until the core reset takes
 effect, and the SRAMs may be written in that time. Their
@@ -824,11 +826,12 @@ each unpack lane (4) and each update pipeline (2).
 Both resets leave their synchronizers on a rising edge of the domain's clock,
 in both directions (section 2). The assertion of the core reset reaches the
 SRAMs and the mesh ports only through the select gates of the wrappers and the
-gates on the mesh outputs, and that of the ring reset reaches the ring outputs
-only through the gates on ``ring_out_valid`` and ``ring_out_data``. These
-gates are timed as data paths from the second flop of each synchronizer. The
-release of both resets is timed by the recovery and removal checks of the
-registers' clear and preset pins.
+gates on the mesh outputs, which are timed as data paths from the second flop
+of its synchronizer. That of the ring reset reaches the ring outputs through
+the clear pins of their registers, on paths from the second flop of its
+synchronizer that the project's reset timing check times. The release of
+both resets is timed by the recovery and removal checks of the registers'
+clear and preset pins.
 
 Both resets are distributed as buffer trees that the flow builds after the
 clock trees. Leaf buffers (buf_12) take up to 18 clear or preset pins each
@@ -1020,6 +1023,30 @@ of the banks fails (sign-off: 7 endpoints of ``u_bank3``, worst -0.129 ns).
 One round of 13 resizes and 2 moves meets it (sign-off: setup +0.240 ns,
 hold +0.048 ns), and the congestion comparison fails on one edge by one
 track (Record 14).
+
+12.2 Ring reset mend
+--------------------
+
+The ring reset synchronizer of the RTL samples ``ring_rst_n`` on a
+``ring_clk`` edge in both directions (section 2). Every layout is built
+from the RTL of release 1.5, in which that synchronizer asserted through
+its flops' clear pins, and takes the change in its fix stage as a change of
+wiring alone, so that the placement, clock tree, routing and repairs of the
+released layouts stay as they were. ``eco/ring_reset.patch`` holds the RTL
+change, and ``eco/frozen.mk`` takes it out of a copy of ``rtl/`` under
+``build/frozen`` for synthesis of the layouts.
+
+After its repair rounds the fix stage (``flow/ring_reset.tcl``) feeds the
+buffered ``ring_rst_n`` to the first flop's data pin and ties both flops'
+clear pins to the tie cell's constant one that fed that data pin, then
+routes the two nets again among the finished wires. No cell is added,
+removed or moved. The routed base differs from release 1.5 in those two
+nets alone, on li1, met1 and met2. The revision and the grade are made from
+the mended base, the derivative and the compact derivative from their own
+mended layouts, and each final netlist is proved equivalent to ``rtl/``.
+The same mend on the placed layout (``make pnr-mend``) gives the netlist
+that CI proves against ``rtl/`` and times with the reset timing check
+(Record 18).
 
 13. Low-power derivative
 ========================
