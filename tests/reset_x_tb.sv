@@ -130,10 +130,11 @@ module reset_x_tb;
   // ------------------------------------------------------------------
 
   // Samples start at the first falling edge after a rising edge, not at
-  // time 0 where the clocks leave X. The core enters reset only at the
-  // second rising edge of clk, so its ports are sampled from then on.
+  // time 0 where the clocks leave X. Each domain enters reset only at the
+  // second rising edge of its clock, so its ports are sampled from then on.
   bit core_started = 1'b0;
   bit core_running = 1'b0;
+  bit ring_started = 1'b0;
   bit ring_running = 1'b0;
   int core_samples = 0;
   int ring_samples = 0;
@@ -145,8 +146,10 @@ module reset_x_tb;
     core_running <= core_started;
   end
 
-  always @(posedge ring_clk)
-    ring_running <= 1'b1;
+  always @(posedge ring_clk) begin
+    ring_started <= 1'b1;
+    ring_running <= ring_started;
+  end
 
   function automatic void unknown(string clock_name, int cycle, string port, logic [31:0] value);
     errors++;
