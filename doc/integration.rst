@@ -216,11 +216,18 @@ reset clears the registers behind ``ring_out_valid`` and ``ring_out_data``
 on paths launched at that edge. Every output therefore changes only just
 after a rising edge of its clock, in a reset as at any other time, and no
 SRAM latches an access and no mesh transfer takes place while the registers
-clear. Each clock must run while its reset pin
-is low, for at least three rising edges, and the outputs of its domain clear
-at the second of them. Each domain can be reset alone while the other runs on,
-and the ports in each case are given in the Interface, section 6. After a core
-reset the west port stays closed until the ring master sets CONTROL.run.
+clear. Each clock must run while its reset pin is low, for at least three
+rising edges, and the outputs of its domain clear at the second of them.
+
+At power-up, and after a scan test, the ring reset must take effect before
+the core reset is released: ``ring_clk`` must run with ``ring_rst_n`` low for
+at least three rising edges before ``rst_n`` rises. Until the ring reset
+takes effect the ring stage's request and command word to the core are
+undefined, and a running core could execute a command that no master sent.
+
+Each domain can be reset alone while the other runs on, and the ports in
+each case are given in the Interface, section 6. After a core reset the west
+port stays closed until the ring master sets CONTROL.run.
 
 6. Port timing
 ==============

@@ -279,7 +279,9 @@ pending or running                                 stopped until the clear is
 =========
 
 Each domain can be reset alone. No port takes a transfer while the logic
-behind it is in reset. The ports during each reset are given below.
+behind it is in reset. At power-up the ring reset must take effect before
+the core reset is released (Integration Notes, section 5). The ports during
+each reset are given below.
 
 ====================  ===============================  ===============================
 Port                  Core reset alone                 Ring reset alone

@@ -122,11 +122,16 @@ the project's reset timing check times this path against the ring ports'
 budgets, setup at the slow corner and hold at the fast one.
 
 After power-up the core registers are undefined until the core reset takes
-effect, and the SRAMs may be written in that time. Their
-contents are undefined after power-up in any case, and the ring master loads
-them after the reset. The ring stage drives no SRAM pin. A reset of one
-domain alone leaves the other running, as the Interface, section 6
-describes.
+effect, and the SRAMs may be written in that time. Their contents are
+undefined after power-up in any case, and the ring master loads them after
+the reset. The ring stage's registers are undefined too until the ring
+reset takes effect, and among them are the request and the command word to
+the core, so a command that no master sent can reach a running core in that
+time. At power-up, and after a scan test, the ring reset must therefore
+take effect before the core reset is released: ``ring_rst_n`` low for at
+least three rising edges of a running ``ring_clk`` before ``rst_n`` rises.
+A reset of one domain alone leaves the other running, as the Interface,
+section 6 describes.
 
 The tile has two modes. In functional mode ``scan_en`` is low. In scan shift
 mode ``scan_en`` is high, both clocks run at 25 MHz, the clock gates are

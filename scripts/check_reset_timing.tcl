@@ -5,7 +5,8 @@
 # Runs from the repository root in the router. tools/pnr.mk names the
 # database (RESET_TIMING_DB), the slow and fast SPEF of a routed
 # layout (RESET_TIMING_SPEF, empty for a placed one) and, to show a
-# failure, a hold uncertainty (RESET_TIMING_HOLD_UNCERTAINTY).
+# failure, hold and setup uncertainties (RESET_TIMING_HOLD_UNCERTAINTY,
+# RESET_TIMING_SETUP_UNCERTAINTY).
 
 source flow/config.tcl
 
@@ -81,9 +82,11 @@ if {[llength $spef_files] == 2} {
 
 set ::CLK_PERIOD $period
 read_sdc $sdc_file
-if {[info exists ::env(RESET_TIMING_HOLD_UNCERTAINTY)] && $::env(RESET_TIMING_HOLD_UNCERTAINTY) ne ""} {
-    set_clock_uncertainty -hold $::env(RESET_TIMING_HOLD_UNCERTAINTY) [all_clocks]
-    info_line "hold uncertainty" "$::env(RESET_TIMING_HOLD_UNCERTAINTY) ns"
+foreach {variable check} {RESET_TIMING_HOLD_UNCERTAINTY hold RESET_TIMING_SETUP_UNCERTAINTY setup} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        set_clock_uncertainty -$check $::env($variable) [all_clocks]
+        info_line "$check uncertainty" "$::env($variable) ns"
+    }
 }
 
 info_line "layout" "$database_file ($mode)"
