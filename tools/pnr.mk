@@ -242,14 +242,19 @@ RESET_TIMING_DB     ?= $(PNR_DIR)/$(RESET_TIMING_STAGE).odb
 RESET_TIMING_SPEF   ?= $(if $(filter 4_%,$(RESET_TIMING_STAGE)),,$(foreach corner,slow fast,$(PNR_DIR)/$(RESET_TIMING_STAGE)_$(corner).spef))
 RESET_TIMING_PERIOD ?=
 RESET_TIMING_HOLD_UNCERTAINTY ?=
+RESET_TIMING_SETUP_UNCERTAINTY ?=
 RESET_TIMING_GATES  ?= 0
 RESET_TIMING_LOG    ?= $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAGE).log
 RESET_TIMING_LIMIT  := 1800
 
-# With this hold uncertainty the hold checks from the second stages,
-# (b) to the SRAM inputs and ports and (e) to the ring ports, must fail.
+# With these uncertainties the checks from the second stages, hold (b)
+# to the SRAM inputs and ports and (e) to the ring ports and setup (f) to
+# the ring ports, must fail, and on the placed layout without the ring
+# reset mend, ring_rst_n reaching past its first stage (d) must fail.
 RESET_FAILS_HOLD    := 5.0
+RESET_FAILS_SETUP   := 30.0
 RESET_FAILS_LOG     := $(PNR_DIR)/reports/check_reset_timing_$(RESET_TIMING_STAGE)_hold.log
+RESET_UNMENDED_LOG  := $(PNR_DIR)/reports/check_reset_timing_4_scan_unmended.log
 
 check-reset-timing:
 	@mkdir -p $(dir $(RESET_TIMING_LOG))
@@ -257,6 +262,7 @@ check-reset-timing:
 	@start=$$(date +%s); \
 	RESET_TIMING_DB=$(RESET_TIMING_DB) RESET_TIMING_SPEF="$(RESET_TIMING_SPEF)" \
 	    RESET_TIMING_PERIOD=$(RESET_TIMING_PERIOD) RESET_TIMING_HOLD_UNCERTAINTY=$(RESET_TIMING_HOLD_UNCERTAINTY) \
+	    RESET_TIMING_SETUP_UNCERTAINTY=$(RESET_TIMING_SETUP_UNCERTAINTY) \
 	    RESET_TIMING_GATES=$(RESET_TIMING_GATES) timeout $(RESET_TIMING_LIMIT) \
 	    laypnr -no_init -threads $(PNR_THREADS) -exit scripts/check_reset_timing.tcl > $(RESET_TIMING_LOG) 2>&1; \
 	status=$$?; \
@@ -272,15 +278,21 @@ check-reset-timing:
 
 check-reset-timing-fails:
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-timing \
-	    RESET_TIMING_HOLD_UNCERTAINTY=$(RESET_FAILS_HOLD) RESET_TIMING_LOG=$(RESET_FAILS_LOG); \
-	then echo "check-reset-timing-fails: FAIL, the check passed with a $(RESET_FAILS_HOLD) ns hold uncertainty"; exit 1; fi
+	    RESET_TIMING_HOLD_UNCERTAINTY=$(RESET_FAILS_HOLD) RESET_TIMING_SETUP_UNCERTAINTY=$(RESET_FAILS_SETUP) \
+	    RESET_TIMING_LOG=$(RESET_FAILS_LOG); \
+	then echo "check-reset-timing-fails: FAIL, the check passed with $(RESET_FAILS_HOLD) ns hold and $(RESET_FAILS_SETUP) ns setup uncertainty"; exit 1; fi
 	@grep -q '^reset timing: ' $(RESET_FAILS_LOG) \
 	    || { echo "check-reset-timing-fails: FAIL, the check did not finish, log $(RESET_FAILS_LOG)"; exit 1; }
-	@grep -q '^FAIL  (b) ' $(RESET_FAILS_LOG) \
-	    || { echo "check-reset-timing-fails: FAIL, hold to the SRAM inputs and ports (b) did not fail"; exit 1; }
-	@grep -q '^FAIL  (e) ' $(RESET_FAILS_LOG) \
-	    || { echo "check-reset-timing-fails: FAIL, hold to the ring ports (e) did not fail"; exit 1; }
-	@echo "check-reset-timing-fails: PASS, hold to the SRAM inputs and ports (b) and to the ring ports (e) failed with a $(RESET_FAILS_HOLD) ns hold uncertainty"
+	@for item in b e f; do grep -q "^FAIL  ($$item) " $(RESET_FAILS_LOG) \
+	    || { echo "check-reset-timing-fails: FAIL, item ($$item) did not fail with the uncertainties"; exit 1; }; done
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-timing \
+	    RESET_TIMING_DB=$(PNR_DIR)/4_scan.odb RESET_TIMING_SPEF= RESET_TIMING_LOG=$(RESET_UNMENDED_LOG); \
+	then echo "check-reset-timing-fails: FAIL, the check passed on the placed layout without the mend"; exit 1; fi
+	@grep -q '^reset timing: ' $(RESET_UNMENDED_LOG) \
+	    || { echo "check-reset-timing-fails: FAIL, the check did not finish, log $(RESET_UNMENDED_LOG)"; exit 1; }
+	@grep -q '^FAIL  (d) ' $(RESET_UNMENDED_LOG) \
+	    || { echo "check-reset-timing-fails: FAIL, ring_rst_n past its first stage (d) did not fail without the mend"; exit 1; }
+	@echo "check-reset-timing-fails: PASS, (b), (e) and (f) failed with $(RESET_FAILS_HOLD) ns hold and $(RESET_FAILS_SETUP) ns setup uncertainty, and (d) without the ring reset mend"
 
 # ==================================================================
 # Cell origins
