@@ -568,3 +568,60 @@ names.
      - ``make check-views-pins`` and ``make check-views-pins-fails`` with
        the base's file, in ``make signoff-compact`` and, on the committed
        views, in CI (Record 17, section 6)
+
+Reading of the ring reset change
+================================
+
+The change that takes the ring reset on ``ring_clk`` edges in both
+directions (Specification, sections 2 and 12.2) was read against the
+requirements, the Interface and the Integration Notes before its sign-off
+runs. The clock edges of each case were worked through against the RTL, and
+the two-tile testbench was run with tile A's reset cut after each of its
+bytes 0 to 8 at 0.05, 0.5 and 0.97 of the cycle. The first row is the fault
+that the change mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R43
+     - Tile A forwards a WRITE of TILE_ID to tile B, and A's ``ring_rst_n``
+       falls 0.1 ns before the edge at which B takes d[7:0]. A's
+       ``ring_out_valid`` and ``ring_out_data`` clear through their clear
+       pins at once, inside B's setup window, so B can take the command
+       with a wrong byte and answer OK.
+     - High
+     - Fixed. The ring reset synchronizer samples ``ring_rst_n`` on a
+       ``ring_clk`` edge in both directions, so the ring outputs clear only
+       on a path launched at an edge. The layouts take it by wiring alone
+       in their fix stage.
+     - bench run test=ring_reset; ``make ring-pair`` (four cuts in
+       mid-cycle); reset timing check items (d) to (f) and its bad inputs
+   * - R44
+     - ``ring_clk`` starts only after the core has left reset, with
+       ``ring_rst_n`` low from power-up. Until the second ``ring_clk`` edge
+       the ring stage's request and command word are undefined, and the
+       core executes a write of 1 to CONTROL that no master sent, which
+       opens the west port.
+     - Medium
+     - The integrator's order of the resets. At power-up and after a scan
+       test ``ring_rst_n`` must be low for three rising edges of a running
+       ``ring_clk`` before ``rst_n`` rises (Integration Notes, section 5).
+       A clear without a clock on the request would need a new cell in
+       every layout.
+     - Documents only. The testbenches start both clocks together, so no
+       run reaches this case.
+   * - R45
+     - The Specification, section 12.2, states that the mended base differs
+       from release 1.5 in two nets alone, while the fix stage routes the
+       whole design again in detail after the mend, and no check compares
+       the two.
+     - Low
+     - The claim rests on a DEF comparison made by hand (Record 18,
+       section 2). No flow step repeats it.
+     - Record 18
