@@ -81,23 +81,31 @@ signoff: synth pnr-gds check-floorplan $(SRAM_SIGNOFF_VIEWS)
 
 # The 79 MHz revision, made from the routed base by the ECO stage, with
 # its change limit seen to stop a round on a bad input and its netlist
-# proved equivalent to the RTL
+# proved equivalent to the RTL. The congestion comparison with the base
+# misses by one track on one edge (an open miss, see the README); the
+# sign-off run is made all the same, and the target fails after it.
 ECO_SIGNOFF_CONFIG := signoff/neuro_tile_eco79.toml
 ECO_VIEWS          := HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_SPEF_SLOW=$(ECO_DIR)/eco_slow.spef \
                       HANDOFF_SPEF_FAST=$(ECO_DIR)/eco_fast.spef HANDOFF_PERIOD=12.658 \
                       HANDOFF_DIR=$(ECO_DIR)/views HANDOFF_COMMIT_DIR=views/eco79
 
+ECO_CONGESTION_STATUS := $(ECO_DIR)/reports/congestion.status
+
 signoff-eco: synth pnr-eco pnr-eco-gds $(SRAM_SIGNOFF_VIEWS)
 	$(MAKE) eco-limit-fails
 	$(MAKE) spare-check spare-check-fails
-	$(MAKE) eco79-congestion eco79-congestion-fails
+	$(MAKE) eco79-congestion-fails
 	$(MAKE) equiv EQUIV_NETLIST=$(ECO_DIR)/eco.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_DIR)/eco.v
 	$(MAKE) check-reset-timing RESET_TIMING_DB=$(ECO_DIR)/eco.odb \
 	    RESET_TIMING_SPEF="$(ECO_DIR)/eco_slow.spef $(ECO_DIR)/eco_fast.spef" \
 	    RESET_TIMING_PERIOD=12.658 RESET_TIMING_LOG=$(ECO_DIR)/reports/check_reset_timing.log
 	$(MAKE) views check-views $(ECO_VIEWS)
+	@if $(MAKE) eco79-congestion; then echo passed > $(ECO_CONGESTION_STATUS); \
+	else echo failed > $(ECO_CONGESTION_STATUS); echo "signoff-eco: the congestion comparison failed, the sign-off run goes on"; fi
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	@grep -qx passed $(ECO_CONGESTION_STATUS) \
+	    || { echo "signoff-eco: FAIL, the congestion comparison failed, see $(ECO_DIR)/reports/congestion_compare.rpt.failed"; exit 1; }
 
 views-eco-commit: pnr-eco
 	$(MAKE) views-commit $(ECO_VIEWS)
