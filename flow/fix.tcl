@@ -270,6 +270,25 @@ foreach inst [$block getInsts] {
 # Repair rounds
 # ==================================================================
 
+# Nets whose wires a change took off, routed again among the others
+# inside an incremental global route
+proc route_again {net_names} {
+    foreach net_name $net_names {
+        set wire [[$::block findNet $net_name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route_checked $::reports/7_congestion.rpt $::reports/7_fix_congestion.txt \
+        $::reports/6_congestion_accepted.rpt -end_incremental
+
+    detailed_route \
+        -output_drc           $::reports/7_route_drc.rpt \
+        -droute_end_iter      $::route_iterations \
+        -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+        -top_routing_layer    [lindex [split $::signal_layers -] 1]
+}
+
 # Each round edits, legalizes and routes, and is then judged on a
 # fresh extraction.
 remove_fillers
@@ -325,20 +344,7 @@ for {set round 1} {$round <= 3} {incr round} {
         $inst setPlacementStatus PLACED
     }
 
-    foreach net_name [dict keys $touched] {
-        set wire [[$block findNet $net_name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route_checked $reports/7_congestion.rpt $reports/7_fix_congestion.txt \
-        $reports/6_congestion_accepted.rpt -end_incremental
-
-    detailed_route \
-        -output_drc           $reports/7_route_drc.rpt \
-        -droute_end_iter      $route_iterations \
-        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-        -top_routing_layer    [lindex [split $signal_layers -] 1]
+    route_again [dict keys $touched]
 
     foreach net_name $before {
         dict set touched $net_name 1
@@ -355,21 +361,11 @@ for {set round 1} {$round <= 3} {incr round} {
 # frozen layout made them.
 source flow/ring_reset.tcl
 global_route -start_incremental
-foreach net_name [mend_ring_reset] {
-    set wire [[$block findNet $net_name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+set mended_nets [mend_ring_reset]
+foreach net_name $mended_nets {
     dict set touched $net_name 1
 }
-global_route_checked $reports/7_congestion.rpt $reports/7_fix_congestion.txt \
-    $reports/6_congestion_accepted.rpt -end_incremental
-
-detailed_route \
-    -output_drc           $reports/7_route_drc.rpt \
-    -droute_end_iter      $route_iterations \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer    [lindex [split $signal_layers -] 1]
+route_again $mended_nets
 
 # ==================================================================
 # Fill and supplies
