@@ -216,3 +216,13 @@ yet committed names the commit that first held them.
      - 0
      - 43,760 placed cells, 517 of them spare cells (compact)
      - Record 17
+   * - 18
+     - ``b78fab8``, ``1ae1ce2``, ``50c7037``
+     - the mended RTL laid out afresh in all five configurations (given up), then the ring reset mend by wiring in every fix stage, the views, and the record runs of all five configurations
+     - base, revision, grade, derivative and compact as 17
+     - 0
+     - +0.05
+     - new layouts: tightest areas 110% (base), 111% (derivative); mended: as 17, and 1 edge worse than the base's below ``synapse_ram1`` (revision)
+     - 0
+     - as 17; the mend adds no cell
+     - Record 18
