@@ -220,3 +220,58 @@ in this record. No testbench runs a ``ring_clk`` that starts after the
 core has left reset (design review, R44). The mend's two nets were compared
 by hand on the base alone; for the derivative and the compact only the fix
 stage's mend line and its clean checks were read.
+
+7. Release runs
+===============
+
+Release 1.6 is ``20d7057``. Each part of ``make signoff-all`` ran with
+``SIGNOFF_FLAGS=--release`` on a clean clone of that commit, beside the
+folder that holds the lock's copy, with ``build/`` empty and an empty
+environment, two at a time: the base beside the revision, the derivative
+beside the grade, then the compact.
+
+========================  =======  ==================================================================================
+Make target               Minutes  Verdict of the sign-off run
+========================  =======  ==================================================================================
+``make signoff``          17       SIGNOFF PASS neuro_tile: 31 passed; not applicable: frozen, levels, faults
+``make signoff-eco``      19       SIGNOFF PASS neuro_tile_eco79: 32 passed; not applicable: levels, faults
+``make signoff-lp``       18       SIGNOFF PASS neuro_tile_lp: 31 passed; not applicable: frozen, levels, faults
+``make signoff-eco95``    19       SIGNOFF PASS neuro_tile_eco95: 32 passed; not applicable: levels, faults
+``make signoff-compact``  15       SIGNOFF PASS neuro_tile_compact: 31 passed; not applicable: frozen, levels, faults
+========================  =======  ==================================================================================
+
+The lock, rebuilt and record checks passed in all five. The revision's
+target ended in ``signoff-eco: FAIL, the congestion comparison failed``
+and the compact's in ``signoff-compact: FAIL, the views' read-back
+failed`` after their PASS (section 6 and Record 17, section 6); the
+others ended with exit 0. The base's release run ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 0 s
+    PASS  slack        48 of 48 items passed, 90 s
+    PASS  routing      5 of 5 items passed, 200 s
+    PASS  ir           2 of 2 items passed, 293 s
+    PASS  lvs          11 of 11 items passed, 438 s
+    PASS  drc          3 of 3 items passed, 816 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... synth_cells=24422 ... power_mw=129.15 period_ns=13.157 setup_slack_ns=1.9209 hold_slack_ns=0.048433 timed_endpoints=45062 ...
+    SIGNOFF PASS neuro_tile: 31 passed; not applicable: frozen, levels, faults
+
+The rebuilt files have the sha256 sums below.
+
+=============================  ========================  ==========================================
+File                           sha256 (first 16 digits)  Against
+=============================  ========================  ==========================================
+Base, layouts' netlist         ``4bf44bd0694fe587``      release 1.5: identical
+Base, routed DEF               ``f15bb50a6e47023a``      release 1.5 (``aac04afe``): the two nets
+Revision, routed DEF           ``312e472fcb52ffc2``      new with the mend
+Grade, routed DEF              ``e5ff7343a8fea742``      new with the mend
+Derivative, layouts' netlist   ``8860d92a940352a4``      release 1.5: identical
+Derivative, routed DEF         ``c31feeae3e3fdef0``      new with the mend
+Compact, routed DEF            ``81ad24f19d7a54f1``      new with the mend
+=============================  ========================  ==========================================
+
+The base's DEF equals that of the build for the views on ``508768f`` and
+that of the fix stage rebuilt after its repeated lines became one proc.
+Only the base's DEF was compared with release 1.5's line by line (section
+2).

@@ -217,8 +217,8 @@ yet committed names the commit that first held them.
      - 43,760 placed cells, 517 of them spare cells (compact)
      - Record 17
    * - 18
-     - ``b78fab8``, ``1ae1ce2``, ``50c7037``
-     - the mended RTL laid out afresh in all five configurations (given up), then the ring reset mend by wiring in every fix stage, the views, and the record runs of all five configurations
+     - ``b78fab8``, ``1ae1ce2``, ``50c7037``, ``20d7057``
+     - the mended RTL laid out afresh in all five configurations (given up), then the ring reset mend by wiring in every fix stage, the views, the record runs and the release runs of release 1.6, all five configurations
      - base, revision, grade, derivative and compact as 17
      - 0
      - +0.05
