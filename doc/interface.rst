@@ -92,8 +92,9 @@ transfer.
 
 Axon spikes and barriers are handled in the order of arrival. Packets that
 arrive during a sweep wait in the input buffer and the FIFO until the step
-has advanced. Packets still in the input buffer or FIFO when run is cleared
-stay there until run is set again.
+has advanced. Legal packets still in the input buffer or FIFO when run is
+cleared stay there until run is set again. An illegal packet is dropped at
+the head of the input buffer whether run is set or clear.
 
 3.2 East port
 -------------
